@@ -2,6 +2,7 @@ module hrc_capture (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        div_h,
+  input  logic        div_l,
   input  logic        div_q,
   input  logic [15:0] sample,
   input  logic        capture_enable,
@@ -19,9 +20,10 @@ module hrc_capture (
 
   // earlier sample of the pair
   // this register loads at the clk_s edge between two clk_h edges, so each word holds y[2a] and y[2a+1].
+  // div_l is forced high in scan mode, so the gate's enable is never a constant 0 there and shift keeps these registers timed.
   hrc_clock_gate u_gate_hold_s (
     .clk     (clk),
-    .enable  (capture_enable & ~div_h),
+    .enable  (capture_enable & div_l),
     .scan_en (scan_en),
     .gclk    (hold_clock)
   );

@@ -8,6 +8,7 @@ module hrc_clocks (
   input  logic cal_reset,
   output logic clk_root,
   output logic div_h,
+  output logic div_l,
   output logic div_q,
   output logic phase_h,
   output logic rst_s_n,
@@ -52,6 +53,7 @@ module hrc_clocks (
 
   assign phase_h = phase_count[0];
   assign div_h = phase_count[0] | scan_mode;
+  assign div_l = ~phase_count[0] | scan_mode;
   assign div_q = div_q_count | scan_mode;
 
   // clk_h and clk_q releases follow the clk_s release

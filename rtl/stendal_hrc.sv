@@ -40,6 +40,7 @@ module stendal_hrc
 
   logic clk_root;
   logic div_h;
+  logic div_l;
   logic div_q;
   logic rst_s_n;
   logic rst_h_n;
@@ -121,6 +122,7 @@ module stendal_hrc
     .cal_reset(cal_reset),
     .clk_root(clk_root),
     .div_h(div_h),
+    .div_l(div_l),
     .div_q(div_q),
     .phase_h(phase_h),
     .rst_s_n(rst_s_n),
@@ -196,6 +198,7 @@ module stendal_hrc
       .clk(clk_root),
       .scan_en(scan_en),
       .div_h(div_h),
+      .div_l(div_l),
       .div_q(div_q),
       .sample(fir_sample[p]),
       .capture_enable(capture_enable),

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/stendal_hrc/results/1_synth.v"
-odb = "build/stendal_hrc/results/6_final.odb"
-gds = "build/stendal_hrc/results/6_final.gds"
+synth = "build/results/sky130hd/stendal_hrc/base/1_synth.v"
+odb = "build/results/sky130hd/stendal_hrc/base/6_final.odb"
+gds = "build/results/sky130hd/stendal_hrc/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -19,8 +19,8 @@ sdc = ["constraints/shift.sdc"]
 # memories
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-lib = { typical = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # scan
@@ -29,3 +29,56 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the RTL's scan outputs are tied low and its scan inputs read nothing"
+
+# ports the specification gives no budget
+[[timing.port]]
+name = ["phase_h"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# mode shift times the functional ports again, against scan_clk
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["iq_*"]
+modes = ["shift"]
+output_ns = [0.0, 13.0]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 11.7]
+output_ns = [0.0, 13.0]
+
+# board side of every port
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# sram pins
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/wmask0", "*.u_macro/addr1"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, which no kit cell drives; the SDC's set_max_transition of 0.75 ns holds them instead"

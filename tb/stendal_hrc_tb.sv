@@ -655,6 +655,104 @@ module stendal_hrc_tb;
     q_value = int'(requant(sum_q, 17, 14));
   endfunction
 
+  // bit-true reference of one estimator update
+  localparam int WINDOW_SAMPLES = 512;
+  localparam int READ_CYCLES = 4144;
+  localparam int MAX_SPAN = 4096;
+  localparam int NEIGHBOUR_WEIGHT = 181;
+
+  longint corrected [LANES][MAX_SPAN];
+  int window_samples = WINDOW_SAMPLES;
+
+  function automatic void window_terms(int start, output longint gain_term [LANES],
+                                       output longint skew_term [LANES]);
+    longint centre;
+    longint neighbours;
+    longint error;
+    for (int p = 0; p < lane_count; p++) begin
+      gain_term[p] = 0;
+      skew_term[p] = 0;
+      for (int n = start + 1; n < start + window_samples - 1; n++) begin
+        centre = corrected[p][n];
+        neighbours = corrected[(p + LANES - 1) % LANES][n] + corrected[(p + 1) % LANES][n];
+        error = (centre - ((neighbours * NEIGHBOUR_WEIGHT) >>> 8)) >>> 6;
+        gain_term[p] += error * (centre >>> 6);
+        skew_term[p] += error * ((corrected[p][n + 1] - corrected[p][n - 1]) >>> 6);
+      end
+    end
+  endfunction
+
+  function automatic longint rounding_half(int shift);
+    return (shift == 0) ? 0 : longint'(1) <<< (shift - 1);
+  endfunction
+
+  function automatic void reference_update(int start, logic [31:0] step, input int gains [LANES],
+                                           input int delays [LANES], output int gains_next [LANES],
+                                           output int delays_next [LANES]);
+    longint gain_term [LANES];
+    longint skew_term [LANES];
+    longint gain_total;
+    longint skew_total;
+    int gain_shift;
+    int delay_shift;
+    gain_shift = int'(step[4:0]);
+    delay_shift = int'(step[12:8]);
+    window_terms(start, gain_term, skew_term);
+    gain_total = 0;
+    skew_total = 0;
+    for (int p = 0; p < lane_count; p++) begin
+      gain_total += gain_term[p];
+      skew_total += skew_term[p];
+    end
+    for (int p = 0; p < lane_count; p++) begin
+      gains_next[p] = int'(saturate(gains[p] - ((gain_term[p] - (gain_total >>> 3) + rounding_half(gain_shift))
+                                                >>> gain_shift), 12));
+      delays_next[p] = int'(saturate(delays[p] + ((skew_term[p] - (skew_total >>> 3) + rounding_half(delay_shift))
+                                                  >>> delay_shift), 12));
+    end
+  endfunction
+
+  // the window's first sample is only bracketed by the accesses around the capture, and one start in
+  // the bracket must give all sixteen estimates exactly
+  task automatic check_update(input int first_start, input int last_start, input logic [31:0] step,
+                              input int gains [LANES], input int delays [LANES], input int gains_read [LANES],
+                              input int delays_read [LANES]);
+    int gains_next [LANES];
+    int delays_next [LANES];
+    int matched;
+    int best;
+    int best_start;
+    if (first_start < 1 || last_start < first_start || last_start - first_start + window_samples > MAX_SPAN
+        || last_start + window_samples >= HISTORY) begin
+      fail($sformatf("estimator window starts %0d to %0d cannot be checked", first_start, last_start));
+      return;
+    end
+    for (int n = first_start; n < last_start + window_samples; n++)
+      for (int p = 0; p < lane_count; p++)
+        corrected[p][n - first_start] = reference_y(p, n);
+    best = -1;
+    best_start = first_start;
+    for (int start = first_start; start <= last_start && best < 2 * lane_count; start++) begin
+      reference_update(start - first_start, step, gains, delays, gains_next, delays_next);
+      matched = 0;
+      for (int p = 0; p < lane_count; p++)
+        matched += int'(gains_next[p] == gains_read[p]) + int'(delays_next[p] == delays_read[p]);
+      if (matched > best) begin
+        best = matched;
+        best_start = start;
+      end
+    end
+    if (best == 2 * lane_count) begin
+      $display("note: estimates equal the update from the window starting at sample %0d", best_start);
+      return;
+    end
+    reference_update(best_start - first_start, step, gains, delays, gains_next, delays_next);
+    for (int p = 0; p < lane_count; p++)
+      if (gains_next[p] != gains_read[p] || delays_next[p] != delays_read[p])
+        fail($sformatf("lane %0d estimates %0d %0d, update from the nearest window (sample %0d) gives %0d %0d",
+                       p, gains_read[p], delays_read[p], best_start, gains_next[p], delays_next[p]));
+  endtask
+
   // an output spans samples centre-10 to centre+10 (half-band and FIR windows)
   function automatic logic window_inside(int centre);
     return centre - 11 >= 0 && centre + 11 < HISTORY;
@@ -1060,6 +1158,7 @@ module stendal_hrc_tb;
       "dp_reset": run_dp_reset();
       "cal_reset": run_cal_reset();
       "valid_gaps": run_valid_gaps();
+      "coefficients": run_coefficients();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk_s(40);

@@ -56,6 +56,13 @@
         fail($sformatf("lane %0d estimates %0d %0d during CAL_RESET, expected 1024 0", p, gains[p], delays[p]));
   endtask
 
+  task automatic nominal_estimates(output int gains [LANES], output int delays [LANES]);
+    for (int p = 0; p < lane_count; p++) begin
+      gains[p] = 1024;
+      delays[p] = 0;
+    end
+  endtask
+
   task automatic estimator_update(output int gains [LANES], output int delays [LANES], output int update_edge);
     int updates;
     wait_updates(1, edge_count + 2 * UPDATE_CYCLES, updates);
@@ -140,6 +147,10 @@
     real delay_error [2];
     int gains [LANES];
     int delays [LANES];
+    int gains_nominal [LANES];
+    int delays_nominal [LANES];
+    int enable_edge;
+    int update_edge;
     watchdog_cycles = 26000;
     bring_up();
     set_errors(1'b1);
@@ -165,11 +176,17 @@
     // one shift less than the reset values, because this signal is about twice the workload power
     write_expect(ADDR_STEP, 32'h0000_0b0e, RESP_OKAY);
     write_expect(ADDR_CTRL, ctrl_value(0, 0, 1, 1), RESP_OKAY);
+    enable_edge = last_commit_edge;
     previous_pass_start = edge_count;
     for (int pass = 0; pass < 2; pass++) begin
-      if (pass == 1)
+      if (pass == 1) begin
+        estimator_update(gains, delays, update_edge);
+        nominal_estimates(gains_nominal, delays_nominal);
+        check_update(enable_edge - 8, update_edge - WINDOW_SAMPLES - READ_CYCLES, 32'h0000_0b0e, gains_nominal,
+                     delays_nominal, gains, delays);
         while (tap_swaps_seen < 4 && edge_count < 24000)
           track_tap_swaps(edge_count + 200);
+      end
       read_estimates(gains, delays);
       gain_error[pass] = 0.0;
       delay_error[pass] = 0.0;
@@ -614,6 +631,165 @@
     write_expect(tap_address(ADDR_TAP, 4, 0), 32'd0, RESP_OKAY);
   endtask
 
+  task automatic wait_owner(input logic owner);
+    logic [31:0] status;
+    int limit_edge;
+    limit_edge = edge_count + 400;
+    read_okay(ADDR_STATUS, status);
+    while (status[5] != owner && edge_count < limit_edge)
+      read_okay(ADDR_STATUS, status);
+    if (status[5] != owner)
+      fail($sformatf("STATUS.TAP_OWNER stays %0d", status[5]));
+  endtask
+
+  // the field is first written inverted, then each byte lane alone, and read back after every write
+  task automatic write_by_bytes(input logic [11:0] address, input logic [31:0] value, input logic [31:0] field);
+    logic [31:0] expected;
+    logic [31:0] lane_mask;
+    int order [4] = '{1, 2, 0, 3};
+    expected = ~value & field;
+    write_expect(address, expected, RESP_OKAY);
+    read_expect(address, expected, RESP_OKAY);
+    for (int i = 0; i < 4; i++) begin
+      lane_mask = 32'hff << (8 * order[i]);
+      write_strobes(address, value | ~field, 4'(1 << order[i]));
+      expected = (expected & ~lane_mask) | (value & field & lane_mask);
+      read_expect(address, expected, RESP_OKAY);
+    end
+  endtask
+
+  // a STATUS read taken at the edge at which the SWAP write completes returns the state after that
+  // edge, in which the requested groups are already pending
+  task automatic swap_with_status(input logic [1:0] request, output int request_edge);
+    logic [1:0] response;
+    logic [1:0] read_response;
+    logic [31:0] status;
+    logic read_taken;
+    int read_edge;
+    do
+      clk_h_tick();
+    while (!(axi_awready && axi_wready && axi_arready));
+    axi_awaddr = ADDR_SWAP;
+    axi_wdata = {30'd0, request};
+    axi_wstrb = 4'hf;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    wait_write_handshake(request_edge);
+    axi_araddr = ADDR_STATUS;
+    axi_arvalid = 1'b1;
+    read_taken = axi_arready;
+    read_edge = edge_count + 1;
+    clk_h_tick();
+    axi_arvalid = 1'b0;
+    wait_response(1'b0, response, status);
+    wait_response(1'b1, read_response, status);
+    if (response != RESP_OKAY || read_response != RESP_OKAY)
+      fail($sformatf("SWAP %0d answered %0d, STATUS read %0d", request, response, read_response));
+    if (!read_taken || read_edge != last_commit_edge)
+      fail($sformatf("STATUS read taken at edge %0d, SWAP completed at %0d", read_edge, last_commit_edge));
+    else if (status != {30'd0, request})
+      fail($sformatf("STATUS 0x%08h read at the completion of SWAP %0d", status, request));
+  endtask
+
+  function automatic int manual_tap(int lane, int index);
+    case (index)
+      0: return -37 - 11 * lane;
+      1: return 1000 + 6 * lane;
+      2: return 29 + 13 * lane;
+      default: return 7 + lane;
+    endcase
+  endfunction
+
+  // every coefficient of every lane gets its own value, and a write that lands in the wrong lane, tap
+  // or byte then shows in the readback, the active copy and the outputs
+  task automatic run_coefficients();
+    int offsets [LANES];
+    int wi [LANES];
+    int wq [LANES];
+    int tap_value [LANES][MAX_TAPS];
+    int request_edge;
+    watchdog_cycles = 9000;
+    bring_up();
+    set_errors(1'b1);
+    multi_tone();
+
+    // tap writes refused while the estimator owns the taps
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 1, 0), RESP_OKAY);
+    wait_owner(1'b1);
+    for (int p = 0; p < lane_count; p++)
+      for (int k = 0; k < taps; k++)
+        write_expect(tap_address(ADDR_TAP, p, k), 32'(manual_tap(p, k) + 300) & 32'hfff, RESP_SLVERR);
+    write_expect(ADDR_SWAP, 32'd2, RESP_SLVERR);
+    for (int p = 0; p < lane_count; p++)
+      for (int k = 0; k < taps; k++)
+        read_expect(tap_address(ADDR_TAP, p, k), 32'(nominal_tap(k)), RESP_OKAY);
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 0), RESP_OKAY);
+    wait_owner(1'b0);
+
+    // every byte lane of every shadow
+    for (int p = 0; p < lane_count; p++) begin
+      offsets[p] = lane_offset[p] + p - 3;
+      wi[p] = nominal_wi(p) + 3 * p - 10;
+      wq[p] = nominal_wq(p) - 2 * p + 5;
+      write_by_bytes(ADDR_OFFSET + 12'(4 * p), 32'(offsets[p]) & 32'h3ff, 32'h0000_03ff);
+      write_by_bytes(ADDR_WEIGHT + 12'(4 * p), ((32'(wq[p]) & 32'h3ff) << 16) | (32'(wi[p]) & 32'h3ff),
+                     32'h03ff_03ff);
+      for (int k = 0; k < taps; k++) begin
+        tap_value[p][k] = manual_tap(p, k);
+        write_by_bytes(tap_address(ADDR_TAP, p, k), 32'(tap_value[p][k]) & 32'hfff, 32'h0000_0fff);
+      end
+    end
+
+    // both groups in one request
+    swap_with_status(2'b11, request_edge);
+    wait_clk_h(8);
+    read_software_set(1'b1);
+    for (int p = 0; p < lane_count; p++)
+      if (read_offset[p] != offsets[p] || read_wi[p] != wi[p] || read_wq[p] != wq[p])
+        fail($sformatf("lane %0d active offset and weights %0d %0d %0d, written %0d %0d %0d", p, read_offset[p],
+                       read_wi[p], read_wq[p], offsets[p], wi[p], wq[p]));
+    read_tap_set(1'b1);
+    for (int p = 0; p < lane_count; p++)
+      for (int k = 0; k < taps; k++)
+        if (read_tap[p][k] != tap_value[p][k])
+          fail($sformatf("lane %0d active tap %0d is %0d, written %0d", p, k, read_tap[p][k], tap_value[p][k]));
+
+    // reference from the written values, not the readback
+    for (int p = 0; p < lane_count; p++) begin
+      read_offset[p] = offsets[p];
+      read_wi[p] = wi[p];
+      read_wq[p] = wq[p];
+      for (int k = 0; k < taps; k++)
+        read_tap[p][k] = tap_value[p][k];
+    end
+    add_software_epoch(request_edge, request_edge + 16);
+    add_tap_epoch(request_edge, request_edge + 16);
+    wait_clk_s(300);
+
+    // each group alone
+    for (int p = 0; p < lane_count; p++) begin
+      tap_value[p][1] = 1024 - 5 * p;
+      write_expect(tap_address(ADDR_TAP, p, 1), 32'(tap_value[p][1]) & 32'hfff, RESP_OKAY);
+      read_tap[p][1] = tap_value[p][1];
+    end
+    swap_with_status(2'b10, request_edge);
+    add_tap_epoch(request_edge, request_edge + 16);
+    wait_clk_s(200);
+    for (int p = 0; p < lane_count; p++) begin
+      read_offset[p] = lane_offset[p];
+      write_expect(ADDR_OFFSET + 12'(4 * p), 32'(read_offset[p]) & 32'h3ff, RESP_OKAY);
+    end
+    swap_with_status(2'b01, request_edge);
+    add_software_epoch(request_edge, request_edge + 16);
+    wait_clk_s(200);
+    read_software_set(1'b1);
+    if (software_set_differs(software_epochs - 1))
+      fail("active offsets and weights differ from the last set written");
+    read_tap_set(1'b1);
+    if (tap_set_differs(tap_epochs - 1))
+      fail("active taps differ from the last set written");
+  endtask
+
   task automatic run_reset();
     int reset_edge;
     int release_edge;
@@ -810,15 +986,22 @@
   task automatic run_cal_reset();
     int gains_first [LANES];
     int delays_first [LANES];
+    int gains_nominal [LANES];
+    int delays_nominal [LANES];
     int update_edge;
+    int enable_edge;
     logic moved;
     watchdog_cycles = 26000;
     bring_up();
     periodic_tone();
     write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
+    enable_edge = last_commit_edge;
     estimator_update(gains_first, delays_first, update_edge);
     $display("note: first update seen at edge %0d, lane 0 estimates %0d %0d", update_edge, gains_first[0],
              delays_first[0]);
+    nominal_estimates(gains_nominal, delays_nominal);
+    check_update(enable_edge - 8, update_edge - WINDOW_SAMPLES - READ_CYCLES, STEP_RESET, gains_nominal,
+                 delays_nominal, gains_first, delays_first);
     moved = 1'b0;
     for (int p = 0; p < lane_count; p++)
       moved |= (gains_first[p] != 1024 || delays_first[p] != 0);
@@ -868,6 +1051,8 @@
     if (update_edge < gap_end + 512 + 1024)
       fail($sformatf("update at edge %0d used a window that cannot start after the gap ending at %0d",
                      update_edge, gap_end));
+    check_update(gap_end + 2, update_edge - WINDOW_SAMPLES - READ_CYCLES, STEP_RESET, gains_first, delays_first,
+                 gains, delays);
     for (int p = 0; p < lane_count; p++)
       if (gains[p] - gains_first[p] != gains_first[p] - 1024 || delays[p] - delays_first[p] != delays_first[p])
         fail($sformatf("lane %0d second update moved by %0d %0d, the first by %0d %0d", p,

@@ -1,0 +1,155 @@
+=====================
+Design review results
+=====================
+
+The plan was reviewed before design work from the requirements and the plan
+alone. Each finding below was shown with a concrete failing case and led to a
+change in the plan or the specification. Findings R1 to R11 come from the
+first review and S1 to S4 from a second review of the plan. Bench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The scan flops check their D pins in shift as well, on the 40 ns
+       scan_clk. A clk_q stage planned at 44 ns misses by about 8 ns, and
+       an SRAM read launched at scan_clk's fall has about 19 ns left.
+     - High
+     - clk_q stages held to 34 ns and clk_h stages to 22 ns. Each SRAM's
+       read word is registered beside the SRAM before any arithmetic.
+     - Sign-off timing in mode shift at ss_100C_1v60, placed timing in
+       shift
+   * - R2
+     - A soft reset of capture alone during a read restarts the writes at
+       twice the read rate, meets the reader at one address on one edge and
+       mixes two captures in one update. A reset of the estimator alone loses
+       the release, and capture waits forever.
+     - High
+     - One calibration soft reset clears capture and estimator together,
+       both sides of the handshake, and discards the window.
+     - test=cal_reset (during capture and during read, then a full update)
+   * - R3
+     - The estimator's swap request and its last tap write arrive at one
+       edge, and the clk_s strobe copies the shadow before the clk_h shadow
+       has taken the tap. Each update lands one update late.
+     - Medium
+     - A writer raises its request no earlier than one cycle of its clock
+       after its last shadow write.
+     - test=swaps (active equals shadow after each swap)
+   * - R4
+     - An estimator swap lands while software is writing the eight weights,
+       so half the lanes run on new weights and half on old ones. Same-cycle
+       tap writes by AXI and the estimator had no winner.
+     - Medium
+     - Two swap groups with one owner each, SLVERR for the other writer,
+       and a capture starts only after a tap swap has taken effect.
+     - test=swaps, test=axi, test=coefficients
+   * - R5
+     - A datapath soft reset leaves ``iq_valid`` high on a mix of old samples
+       and zeros, an AXI swap during the reset is answered OKAY and lost, and
+       a soft reset of the divider stops clk_h with no way to clear it.
+     - Medium
+     - A valid bit from ``adc_valid`` to ``iq_valid``, SLVERR for a write to
+       a field whose logic is in soft reset, and the clocks, AXI slave and
+       register file reset by ``rst_n`` alone.
+     - test=reset, test=dp_reset, test=cal_reset
+   * - R6
+     - Port buffer, mux, a divider gate, four tree levels, leaf gate and
+       leaf buffer come to 4.45 ns with derate for a clk_h sink 2.25 mm
+       from the root, against 3.5 ns.
+     - High
+     - Divider enables merged into the leaf gates, a segment budget of
+       1.0, 1.9 and 0.6 ns, and the root at the notch corner with a trunk to
+       the centre of the L.
+     - Clock report at ss after clock tree synthesis
+   * - R7
+     - The clk_s period less uncertainty, setup, clock-to-Q, derate and skew
+       leaves 10.2 ns, not 11, and a four-tap sum needs about 11 ns.
+       Cross-ratio paths get one period of the faster clock.
+     - Medium
+     - Budgets of 10.2, 22 and 34 ns, cross-ratio paths held to the faster
+       clock's budget, and the tap products kept in carry-save form until
+       s3, which fits two to four taps in the same stages.
+     - Placed timing at ss in both modes, sign-off timing
+   * - R8
+     - The tiles left no room for the shared units. The half-band in one tile
+       reached 66%, and the estimator with the register file 108% of one
+       tile.
+     - Medium
+     - An estimator slice in each lane tile, the half-band across both
+       east-arm tiles, the update logic and register file along the south
+       strip, and at most 60% in any tile.
+     - Floorplan check, per-tile density
+   * - R9
+     - With the divided clocks leaving the tree at the root, 5% derates on
+       the uncommon part cost 0.28 to 0.35 ns of the 0.6 ns skew limit
+       even with balanced trees.
+     - Medium
+     - One tree down to the leaf gates, so pessimism removal covers most of
+       the insertion, and a tree target of 0.3 ns across branches.
+     - Cross-ratio endpoint report at ss and ff
+   * - R10
+     - All coefficients changing at one edge make five rotator outputs and
+       about 12 I/Q samples match neither the old nor the new set.
+     - Medium
+     - Strobe staged with the pipeline, and the first sample that uses each
+       new set stated in the specification.
+     - test=swaps, test=workload (all outputs against the reference)
+   * - R11
+     - The plan rounded half up and saturated to the two's complement range,
+       which gives -2 instead of -3 at -2.5 LSB and -8192 instead of -8191.
+     - Medium
+     - Round half away from zero and saturate symmetrically after the FIR,
+       the rotator and the half-band.
+     - Reference model tests at the boundaries, test=rejection at full
+       scale
+   * - S1
+     - Software requests a weight swap and at once writes the next set. The
+       write reaches a weight shadow before the staged weight load, so the
+       new active set holds one weight of the next set, and active still
+       equals shadow.
+     - Medium
+     - From the request until the last staged load, a write to any shadow
+       of the group answers SLVERR.
+     - test=swaps (a write in each reachable cycle of the pending
+       interval)
+   * - S2
+     - Soft resets reach asynchronous clear pins, where only their release
+       is timed. A datapath clear arriving late at h2 changes ``iq_*`` after
+       the port budget, and a calibration clear near a bank edge can corrupt
+       taps, while sign-off and simulation stay clean.
+     - High
+     - Soft resets are synchronous clears, held while the CTRL bit is 1
+       with the affected gates enabled. Asynchronous clear pins carry only
+       the synchronized ``rst_n``.
+     - Sign-off timing (the clears are timed paths), test=dp_reset,
+       test=cal_reset
+   * - S3
+     - An ``adc_valid`` gap, a datapath reset or an offset swap during a
+       capture puts invalid samples or two sets into the window, and the
+       estimator learns a false gain or skew from it.
+     - Medium
+     - The window is discarded and restarted on an invalid sample, a
+       datapath soft reset or a strobe of either swap group.
+     - test=valid_gaps (invalid samples in a window). The swap and
+       datapath reset cases have no bench run yet.
+   * - S4
+     - Software clears AUTO while the estimator has written half of the
+       lanes' taps, then writes a tap and requests a swap. The swap mixes
+       both owners' taps, or the estimator overwrites the software taps, or
+       it waits forever.
+     - Medium
+     - Ownership changes only between complete estimator updates, shown in
+       STATUS.TAP_OWNER, with SLVERR for software tap writes until then.
+     - test=swaps (AUTO cleared during a read), test=axi
+
+The first review found the half-band stopband, the latency count, the edges
+of the generated clocks and the SRAM pulse width, the pin counts per edge,
+the port budgets, the swap strobe delay and the static drop sound.

@@ -1,0 +1,60 @@
+export DESIGN_NAME = stendal_hrc
+export PLATFORM = sky130hd
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# run-time views written by flow/sram_views.sh
+export SRAM_VIEWS ?= $(WORK_HOME)/sram
+export SRAM_MASTER = sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM_MASTER).lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds
+
+# corners
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE ?= $(FLOW_DIR)/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 13033
+# enable flops have only the slow sedf* as scan twins, so enables stay in logic
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_ASPECT = 1.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.cfg
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_placement.tcl
+export SRAM_HALO_UM = 10
+export CHANNEL_MOUTH_UM = 40
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = met4
+
+# placement
+# Timing-driven global placement runs repair_design inside the placer, which
+# did not finish its first pass in 25 minutes at 100,000 instances. The
+# repair after global placement does the same work once.
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl
+export SCAN_CHAINS = 8
+
+# timing repair
+# The kit clock gates and the clock mux carry no dont_touch, because the
+# resizer then cannot buffer the nets into them (RSZ-3006). Gate cloning is
+# off instead, so every leaf gate keeps its name and its generated clock.
+export SKIP_GATE_CLONING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0

@@ -32,7 +32,8 @@ place: floorplan
 # ci: through global placement, then against the constraints and the floorplan
 ci-flow: floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) ci-check floorplan-check PLACED=3_3_place_gp
+	LEGALIZE_IN=$(RESULTS)/3_3_place_gp.odb LEGALIZE_OUT=$(RESULTS)/3_ci_legal.odb $(OPENROAD) flow/ci_legalize.tcl
+	$(MAKE) ci-check floorplan-check PLACED=3_ci_legal
 
 PLACED ?= 3_place
 ci-check:
@@ -72,4 +73,4 @@ reset-x:
 	tests/reset_x/run.sh
 
 early:
-	signoff run signoff/stendal_hrc.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+	signoff run signoff/stendal_hrc.toml --early $(RESULTS)/3_ci_legal.odb --out $(SIGNOFF_OUT)/early

@@ -19,7 +19,7 @@
   "model": "model/hrc_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "setup_slack_ns", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Design of a Down Converter for a Galileo Receiver"]}
 }

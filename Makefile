@@ -74,3 +74,10 @@ reset-x:
 
 early:
 	signoff run signoff/stendal_hrc.toml --early $(RESULTS)/3_ci_legal.odb --out $(SIGNOFF_OUT)/early
+
+# layout picture for the README, from the legalized CI placement
+.PHONY: picture
+picture:
+	PICTURE_ODB=$(RESULTS)/3_ci_legal.odb PICTURE_PNG=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/layout_picture.tcl
+	convert $(BUILD)/placed_full.png -resize 600x600 -colors 32 doc/placed.png

@@ -47,6 +47,20 @@
     end
   endtask
 
+  // the estimator stays idle, with no window held and no further update
+  task automatic check_idle(input int cycles);
+    logic [31:0] status;
+    logic [15:0] updates;
+    int limit_edge;
+    limit_edge = edge_count + cycles;
+    read_okay(ADDR_STATUS, status);
+    updates = status[31:16];
+    while (edge_count < limit_edge && status[4:2] == 3'd0 && status[31:16] == updates)
+      read_okay(ADDR_STATUS, status);
+    if (status[4:2] != 3'd0 || status[31:16] != updates)
+      fail($sformatf("STATUS 0x%08h while the estimator should be idle", status));
+  endtask
+
   task automatic check_estimates_nominal();
     int gains [LANES];
     int delays [LANES];
@@ -102,6 +116,9 @@
 
   task automatic run_rejection();
     int harmonics [3] = '{1, 3, 5};
+    int offsets [LANES];
+    int wi [LANES];
+    int wq [LANES];
     real level [3];
     real cycles;
     int first_index;
@@ -131,7 +148,14 @@
                        REJECTION_LIMIT_DB));
     end
 
-    // full scale drives the offset, rotator and half-band saturation
+    // full scale with offsets of both signs drives the offset, rotator and half-band saturation
+    for (int p = 0; p < lane_count; p++) begin
+      offsets[p] = (p % 2 == 0) ? -100 : 100;
+      wi[p] = nominal_wi(p);
+      wq[p] = nominal_wq(p);
+    end
+    write_software_shadows(offsets, wi, wq);
+    software_swap(2'b01);
     stimulus_kind = STIMULUS_FULL_SCALE;
     wait_clk_s(300);
     stimulus_kind = STIMULUS_IDLE;
@@ -149,9 +173,13 @@
     int delays [LANES];
     int gains_nominal [LANES];
     int delays_nominal [LANES];
+    int gains_before [LANES];
+    int delays_before [LANES];
     int enable_edge;
     int update_edge;
-    watchdog_cycles = 26000;
+    int first_start;
+    logic reached;
+    watchdog_cycles = 34000;
     bring_up();
     set_errors(1'b1);
     for (int p = 0; p < lane_count; p++)
@@ -208,6 +236,25 @@
       fail("gain estimates did not come within a quarter of their first distance to the expected values");
     if (delay_error[1] > delay_error[0] / 4.0)
       fail("delay estimates did not come within a quarter of their first distance to the expected values");
+
+    // CAL_EN cleared while the estimator reads: the update still writes and swaps its taps, then the
+    // estimator goes idle. Its window starts no earlier than two samples after the last tap switch.
+    wait_state(2, edge_count + 2 * UPDATE_CYCLES, reached);
+    if (!reached)
+      fail("estimator never reached its read state after the fourth update");
+    read_estimates(gains_before, delays_before);
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 1, 0), RESP_OKAY);
+    resolve_all_switches();
+    first_start = tap_first[tap_epochs - 1] + 2;
+    while (tap_swaps_seen < 5 && edge_count < 32000)
+      track_tap_swaps(edge_count + 200);
+    if (tap_swaps_seen < 5)
+      fail("the update running when CAL_EN was cleared swapped in no taps");
+    update_edge = edge_count;
+    read_estimates(gains, delays);
+    check_update(first_start, update_edge - WINDOW_SAMPLES - READ_CYCLES, 32'h0000_0b0e, gains_before, delays_before,
+                 gains, delays);
+    check_idle(800);
   endtask
 
   // a write offered together with a STATUS read, both taken at the same clk_h edge
@@ -554,6 +601,13 @@
     write_strobes(ADDR_WEIGHT + 12'd8, 32'hffff_ffff, 4'b0000);
     read_expect(ADDR_WEIGHT + 12'd8, 32'h00ff_00ab, RESP_OKAY);
     write_expect(ADDR_WEIGHT + 12'd8, 32'h0300_0000, RESP_OKAY);
+    write_strobes(ADDR_CTRL, 32'h0000_000f, 4'b1110);
+    read_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    write_strobes(ADDR_STEP, 32'h0000_1b07, 4'b0010);
+    read_expect(ADDR_STEP, 32'h0000_1b0f, RESP_OKAY);
+    write_strobes(ADDR_STEP, 32'h0000_0507, 4'b0001);
+    read_expect(ADDR_STEP, 32'h0000_1b07, RESP_OKAY);
+    write_expect(ADDR_STEP, STEP_RESET, RESP_OKAY);
 
     // unmapped and read-only addresses
     read_expect(12'h020, 32'd0, RESP_SLVERR);
@@ -887,12 +941,63 @@
   // DP_RESET committed at clk_h edge C drops the samples from C+2 on and clears the pipe, and the
   // clearing write committed at D lets samples in from D+2, so no output is valid from edge C+2
   // until the one centred on D+12
+  function automatic void drop_samples(int assert_edge);
+    inputs_dropped = 1'b1;
+    guard_samples(assert_edge - 30, assert_edge + 1);
+    for (int n = assert_edge + 2; n <= edge_count + 1; n++)
+      sample_valid[n] = 1'b0;
+  endfunction
+
+  function automatic void take_samples(int release_edge);
+    inputs_dropped = 1'b0;
+    for (int n = release_edge + 2; n <= edge_count + 1; n++)
+      sample_valid[n] = 1'b1;
+  endfunction
+
+  task automatic check_quiet_outputs(input int assert_edge, input int release_edge);
+    for (int index = 0; index < output_count; index++)
+      if (output_edge[index] >= assert_edge + 2 && output_edge[index] < release_edge + 32
+          && (output_valid[index] || output_i[index] != 0 || output_q[index] != 0))
+        fail($sformatf("output at edge %0d valid %0d I/Q %0d %0d between DP_RESET at %0d and its release at %0d",
+                       output_edge[index], output_valid[index], output_i[index], output_q[index], assert_edge,
+                       release_edge));
+  endtask
+
+  // a write offered with a STATUS read taken in the same cycle, which must show an open capture window
+  task automatic write_in_capture(input logic [11:0] address, input logic [31:0] data, output int write_edge);
+    logic [1:0] response;
+    logic [31:0] status;
+    write_with_status(address, data, response, status, write_edge);
+    if (response != RESP_OKAY)
+      fail($sformatf("write 0x%08h to 0x%03h during a capture answered %0d", data, address, response));
+    if (status[4:2] != 3'd1)
+      fail($sformatf("STATUS 0x%08h when the write to 0x%03h was taken, expected an open capture", status, address));
+  endtask
+
+  // the next update must come from a window that starts no earlier than first_start
+  task automatic update_from_window(input int first_start, input logic [31:0] step, inout int gains [LANES],
+                                    inout int delays [LANES]);
+    int gains_before [LANES];
+    int delays_before [LANES];
+    int update_edge;
+    gains_before = gains;
+    delays_before = delays;
+    estimator_update(gains, delays, update_edge);
+    $display("note: update seen at edge %0d, window from sample %0d on", update_edge, first_start);
+    resolve_all_switches();
+    check_update(first_start, update_edge - WINDOW_SAMPLES - READ_CYCLES, step, gains_before, delays_before,
+                 gains, delays);
+  endtask
+
   task automatic run_dp_reset();
     int assert_edge;
     int release_edge;
+    int write_edge;
+    int gains [LANES];
+    int delays [LANES];
     logic [31:0] offsets_before [LANES];
     logic [31:0] data;
-    watchdog_cycles = 5000;
+    watchdog_cycles = 13000;
     bring_up();
     set_errors(1'b1);
     multi_tone();
@@ -902,10 +1007,7 @@
 
     write_expect(ADDR_CTRL, ctrl_value(1, 0, 0, 0), RESP_OKAY);
     assert_edge = last_commit_edge;
-    inputs_dropped = 1'b1;
-    guard_samples(assert_edge - 30, assert_edge + 1);
-    for (int n = assert_edge + 2; n <= edge_count + 1; n++)
-      sample_valid[n] = 1'b0;
+    drop_samples(assert_edge);
     for (int p = 0; p < lane_count; p++)
       read_okay(ADDR_ACT_OFFSET + 12'(4 * p), offsets_before[p]);
     write_expect(ADDR_OFFSET + 12'd8, 32'h0000_0040, RESP_OKAY);
@@ -925,28 +1027,38 @@
     // release, then a swap in the first clk_h cycle after
     write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 0), RESP_OKAY);
     release_edge = last_commit_edge;
-    inputs_dropped = 1'b0;
-    for (int n = release_edge + 2; n <= edge_count + 1; n++)
-      sample_valid[n] = 1'b1;
+    take_samples(release_edge);
     software_swap(2'b01);
     $display("note: SWAP after the release committed %0d clk_s edges after DP_RESET cleared",
              software_lo[software_epochs - 1] + 2 - release_edge);
     wait_clk_s(400);
+    check_quiet_outputs(assert_edge, release_edge);
 
-    for (int index = 0; index < output_count; index++)
-      if (output_edge[index] >= assert_edge + 2 && output_edge[index] < release_edge + 32
-          && (output_valid[index] || output_i[index] != 0 || output_q[index] != 0))
-        fail($sformatf("output at edge %0d valid %0d I/Q %0d %0d between DP_RESET at %0d and its release at %0d",
-                       output_edge[index], output_valid[index], output_i[index], output_q[index], assert_edge,
-                       release_edge));
+    // DP_RESET inside an open capture window keeps the stage but discards the window, and the first
+    // clean window starts at D+3 because y[n] also needs x[n-1]
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
+    wait_clk_s(240);
+    write_in_capture(ADDR_CTRL, ctrl_value(1, 0, 0, 1), write_edge);
+    assert_edge = last_commit_edge;
+    drop_samples(assert_edge);
+    wait_clk_s(60);
+    read_okay(ADDR_STATUS, data);
+    if (data[4:2] != 3'd1)
+      fail($sformatf("STATUS 0x%08h during DP_RESET, expected the capture stage kept", data));
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
+    release_edge = last_commit_edge;
+    take_samples(release_edge);
+    nominal_estimates(gains, delays);
+    update_from_window(release_edge + 3, STEP_RESET, gains, delays);
+    check_quiet_outputs(assert_edge, release_edge);
   endtask
 
-  task automatic cal_reset_trial(input int state, input int gains_first [LANES], input int delays_first [LANES]);
+  task automatic cal_reset_trial(input int state, input int gains_first [LANES], input int delays_first [LANES],
+                                 output int update_edge);
     logic reached;
     logic [31:0] status;
     int gains [LANES];
     int delays [LANES];
-    int update_edge;
     wait_state(state, edge_count + 2 * UPDATE_CYCLES, reached);
     if (!reached) begin
       fail($sformatf("estimator never reached state %0d", state));
@@ -988,10 +1100,15 @@
     int delays_first [LANES];
     int gains_nominal [LANES];
     int delays_nominal [LANES];
+    int gains [LANES];
+    int delays [LANES];
     int update_edge;
     int enable_edge;
+    int high;
+    int low;
     logic moved;
-    watchdog_cycles = 26000;
+    logic reached;
+    watchdog_cycles = 34000;
     bring_up();
     periodic_tone();
     write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
@@ -1007,8 +1124,30 @@
       moved |= (gains_first[p] != 1024 || delays_first[p] != 0);
     if (!moved)
       fail("the first update left every estimate at nominal");
-    cal_reset_trial(1, gains_first, delays_first);
-    cal_reset_trial(2, gains_first, delays_first);
+    cal_reset_trial(1, gains_first, delays_first, update_edge);
+    cal_reset_trial(2, gains_first, delays_first, update_edge);
+
+    // shifts of 9 saturate about half of the next update's estimates, and CAL_EN cleared during its read
+    // lets it finish before the estimator goes idle
+    write_expect(ADDR_STEP, 32'h0000_0909, RESP_OKAY);
+    wait_state(2, edge_count + 2 * UPDATE_CYCLES, reached);
+    if (!reached)
+      fail("estimator never reached its read state after the second CAL_RESET");
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 0), RESP_OKAY);
+    gains = gains_first;
+    delays = delays_first;
+    update_from_window(update_edge - 64, 32'h0000_0909, gains, delays);
+    high = 0;
+    low = 0;
+    for (int p = 0; p < lane_count; p++) begin
+      high += int'(gains[p] == 2047) + int'(delays[p] == 2047);
+      low += int'(gains[p] == -2047) + int'(delays[p] == -2047);
+    end
+    $display("note: %0d estimates at 2047 and %0d at -2047", high, low);
+    if (high == 0 || low == 0)
+      fail("the update with shifts of 9 did not saturate estimates both ways");
+    wait_clk_h(4);
+    check_idle(800);
   endtask
 
   task automatic run_valid_gaps();
@@ -1018,8 +1157,13 @@
     int delays [LANES];
     int update_edge;
     int gap_end;
+    int write_edge;
+    int request_edge;
+    int offsets [LANES];
+    int wi [LANES];
+    int wq [LANES];
     logic reached;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 34000;
     bring_up();
     periodic_tone();
     wait_clk_s(60);
@@ -1033,6 +1177,16 @@
     gap_last[2] = gap_first[2] + 39;
     gap_count = 3;
     wait_clk_s(240);
+
+    // shadows for the swaps further on
+    for (int p = 0; p < lane_count; p++) begin
+      offsets[p] = 4 * p - 14;
+      wi[p] = nominal_wi(p);
+      wq[p] = nominal_wq(p);
+      for (int k = 0; k < taps; k++)
+        write_expect(tap_address(ADDR_TAP, p, k), 32'(manual_tap(p, k)) & 32'hfff, RESP_OKAY);
+    end
+    write_software_shadows(offsets, wi, wq);
 
     // a gap inside a capture window must discard it
     write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
@@ -1058,5 +1212,32 @@
         fail($sformatf("lane %0d second update moved by %0d %0d, the first by %0d %0d", p,
                        gains[p] - gains_first[p], delays[p] - delays_first[p], gains_first[p] - 1024,
                        delays_first[p]));
+
+    // a swap of either group and a cleared CAL_EN inside open windows, on a signal whose windows all
+    // differ, so a window kept across the event matches no start after it. After a request taken at R
+    // the window holds y[R+6] or later for the software group and y[R+4] or later for the taps.
+    multi_tone();
+    wait_clk_s(120);
+    write_in_capture(ADDR_SWAP, 32'd1, write_edge);
+    request_edge = last_commit_edge;
+    wait_clk_h(8);
+    check_active_equals_shadow(1'b1);
+    add_software_epoch(write_edge, write_edge + 16);
+    update_from_window(request_edge + 6, STEP_RESET, gains, delays);
+
+    wait_clk_s(120);
+    write_in_capture(ADDR_SWAP, 32'd2, write_edge);
+    request_edge = last_commit_edge;
+    wait_clk_h(8);
+    check_active_equals_shadow(1'b0);
+    add_tap_epoch(write_edge, write_edge + 16);
+    update_from_window(request_edge + 4, STEP_RESET, gains, delays);
+
+    wait_clk_s(120);
+    write_in_capture(ADDR_CTRL, ctrl_value(0, 0, 0, 0), write_edge);
+    wait_clk_h(4);
+    check_idle(800);
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
+    update_from_window(last_commit_edge - 8, STEP_RESET, gains, delays);
     wait_clk_s(100);
   endtask

@@ -138,8 +138,9 @@ named by their plusargs.
      - Medium
      - The window is discarded and restarted on an invalid sample, a
        datapath soft reset or a strobe of either swap group.
-     - test=valid_gaps (invalid samples in a window). The swap and
-       datapath reset cases have no bench run yet.
+     - test=valid_gaps (invalid samples, a software swap and a tap swap
+       during a capture), test=dp_reset (datapath soft reset during a
+       capture).
    * - S4
      - Software clears AUTO while the estimator has written half of the
        lanes' taps, then writes a tap and requests a swap. The swap mixes

@@ -49,6 +49,9 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl
+# Repair buffers on nets that cross the notch are put inside it, up to 310 um
+# from the nearest row, beyond the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 export SCAN_CHAINS = 8
 
 # timing repair

@@ -57,11 +57,12 @@ clean:
 	rm -rf $(BUILD)/results/sky130hd/stendal_hrc $(BUILD)/logs/sky130hd/stendal_hrc \
 		$(BUILD)/reports/sky130hd/stendal_hrc $(BUILD)/objects/sky130hd/stendal_hrc $(BUILD)/sram
 
-# ci: function, the four-state reset check, the flow through global placement and the early sign-off
-.PHONY: ci model-test function reset-x early
+# ci: function, the four-state reset check, the flow through global placement, the early sign-off and a scan flush
+.PHONY: ci model-test function reset-x early scan-shift
 SIGNOFF_OUT = $(BUILD)/signoff
 
 ci: model-test function reset-x ci-flow early
+	$(MAKE) scan-shift PLACED=3_ci_legal
 
 model-test:
 	python3 model/test_hrc_model.py
@@ -71,6 +72,9 @@ function:
 
 reset-x:
 	tests/reset_x/run.sh
+
+scan-shift:
+	BUILD=$(BUILD) SCAN_ODB=$(RESULTS)/$(PLACED).odb tests/scan_shift/run.sh
 
 early:
 	signoff run signoff/stendal_hrc.toml --early $(RESULTS)/3_ci_legal.odb --out $(SIGNOFF_OUT)/early

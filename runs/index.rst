@@ -49,12 +49,31 @@ something are listed below the table.
      - not run
      - 0.623
      - 79,898
+   * - r04
+     - area script, commit ccfa211
+     - detailed placement, global route
+     - 0.00 (clk_s +0.78)
+     - 0.00
+     - not run
+     - 52,710
+     - not run
+     - 0.66
+     - 103,849 before taps and repair
+   * - r05
+     - r04 with the stock clock tree
+     - clock tree, no repair
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - 0.66
+     - as r04 plus the tree
 
 Records
 -------
 
-.. toctree::
-   :maxdepth: 1
-
-   r01-first-synthesis
-   r02-first-placement
+- `r01-first-synthesis.rst <r01-first-synthesis.rst>`_: instance counts at TAPS 2, 3 and 4, and why TAPS stays 3
+- `r02-first-placement.rst <r02-first-placement.rst>`_: runs r02 and r03, the first placements and global routes
+- `r04-placement-and-congestion.rst <r04-placement-and-congestion.rst>`_: placement at the CI commit and where the overflow lies
+- `r05-stock-clock-tree.rst <r05-stock-clock-tree.rst>`_: a stock clock tree read by the clock and cross-ratio reports

@@ -18,18 +18,19 @@ Legalized global placement from `make ci` at commit 03202db: eight SRAMs in
 the tiles of their lanes, logic in the channels, the north-east notch empty.
 
 The block is **not signed off**. It is placed on its designed floorplan with
-placed timing near closure at ss, but its global route overflows, and no clock
-tree, routing or full sign-off run exists yet.
+placed setup timing met at ss in both modes, but its global route overflows,
+only a stock clock tree has been tried, and no routing or full sign-off run
+exists yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | clk_s worst slack -0.02 ns at placement, ideal clocks | r02 (scratch build, RTL of commit 0080233) |
-| Setup at ss_100C_1v60, mode shift | closed | worst slack 0.00 ns at placement, ideal clocks | r02 |
+| Setup at ss_100C_1v60, mode func | closed | worst slack 0.00 ns (clk_s +0.78, clk_h +3.21, clk_q +5.57) at placement, ideal clocks | r04, `make place placed-timing` at ccfa211 |
+| Setup at ss_100C_1v60, mode shift | closed | worst slack 0.00 ns (scan_clk +16.7) at placement, ideal clocks | r04 |
 | Hold at ff_n40C_1v95, both modes | closed | not measured (no clock tree) | none |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | not measured (no clock tree) | none |
-| Skew within a domain and on cross-ratio paths | at most 0.6 ns | not measured (no clock tree) | none |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 6.62, 14.32, 14.88 ns at ss on a stock tree, not the designed one | r05 |
+| Skew within a domain and on cross-ratio paths | at most 0.6 ns | 1.61 to 3.37 ns within, up to 9.2 ns cross-ratio, at ss on the stock tree | r05 |
 | Starting utilization | 46% | 46.0% by the specification's measure | `make ci` at 03202db |
 | Per-tile density at the floorplan | at most 60% | 58.2% in the worst tile | `make ci` at 03202db |
 | Static IR drop per rail | at most 2% | not measured | none |
@@ -37,12 +38,12 @@ tree, routing or full sign-off run exists yet.
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | `make ci` at 03202db |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | `make ci` at 03202db |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | 53,360 overflowed edges | r02 |
-| Size | about 40,000 instances | 103,849 at the floorplan, 126,651 after repair | `make ci` at 03202db, r02 |
+| Global route | no overflow | 52,710, mostly routes pushed over the SRAMs | r04 |
+| Size | about 40,000 instances | 103,849 at the floorplan (taps excluded), 5,026 buffers added by repair | r04 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at 03202db |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | signoff coverage at the commit that adds the S3 tests |
 
-Runs r01 to r03 are recorded in [runs/](runs/index.rst).
+Runs r01 to r05 are recorded in [runs/](runs/index.rst).
 
 ## Status
 
@@ -53,9 +54,11 @@ empty notch, SRAM placement, pin order, power grid and scan chains; placed
 timing within the plan's gate of -0.65 ns in both modes.
 
 Open: the design does not route yet. met1 and met2 carry most of the demand
-in the channels between the SRAMs, whose obstructions cover met1 to met4.
-The clock tree, routing, GDS, the full sign-off run and the clock, skew and
-cross-ratio reports on a built tree follow once global route is clean. The
+in the channels between the SRAMs, whose obstructions cover met1 to met4, and
+the router pushes the excess over the SRAMs and the notch (run r04). The
+designed clock tree is not built: a stock tree misses the insertion and skew
+targets by far (run r05). Routing, GDS, the full sign-off run and the
+hand-off views follow once global route is clean. The
 instance count is 2.6 times the planned 40,000, because the flow's area
 synthesis script maps to small gates and the datapath holds 40 multipliers.
 

@@ -85,3 +85,8 @@ picture:
 	PICTURE_ODB=$(RESULTS)/3_ci_legal.odb PICTURE_PNG=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/layout_picture.tcl
 	convert $(BUILD)/placed_full.png -resize 600x600 -colors 32 doc/placed.png
+
+# feed points for the drop analysis, from the placed grid
+.PHONY: power-sources
+power-sources:
+	POWER_ODB=$(RESULTS)/$(PLACED).odb POWER_TOML=signoff/power_sources.toml $(OPENROAD) flow/power_sources.tcl

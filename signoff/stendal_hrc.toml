@@ -1,4 +1,4 @@
-include = "signoff/stendal_hrc.limits.toml"
+include = ["signoff/stendal_hrc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -22,6 +22,11 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = { typical = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# power
+# the sustained workload gives the activity; feed points are in signoff/power_sources.toml
+[power]
+workload = "test=workload"
 
 # scan
 [[inserted]]

@@ -9,6 +9,17 @@ at ``make place`` on commit 03202db stopped in detailed placement
 repair_design had put inside the notch; the flow's maximum displacement of
 600 um (commit c6c0c17) legalized it, and only that stage was rerun.
 
+CI stops at global placement. Its first rehearsal failed in the floorplan
+check, which read the unlegalized global placement::
+
+    floorplan_check: FAIL 65 rows, cells, wires or pins in the notch
+    floorplan_check: FAIL 7 rows or cells inside the keep-out of gen_lane\[0\].u_capture.u_sram.u_macro
+    floorplan_check: FAIL 9 findings
+
+CI now legalizes that placement (``flow/ci_legalize.tcl``, 6 s, largest move
+530 um) before the floorplan check, the early sign-off and the scan flush,
+and all three pass on the legalized copy.
+
 Placed timing at ss_100C_1v60 with ideal clocks and placement parasitics::
 
     func   tns max 0.00   wns max 0.00

@@ -6,21 +6,35 @@ OPENROAD ?= openroad -exit -no_splash -threads $(NUM_CORES)
 
 export PDK_ROOT ?= /opt/pdk
 
+# inputs by content
+# The flow's stages follow file dates, so it reads a mirror of the sources
+# that rsync rewrites only where the content differs. A checkout that only
+# touches files then rebuilds nothing.
+INPUTS = $(BUILD)/inputs
+MIRRORED_RTL = $(patsubst rtl/%,$(INPUTS)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) \
 	NUM_CORES=$(NUM_CORES) \
-	PYTHON_EXE=$(PYTHON_EXE)
+	PYTHON_EXE=$(PYTHON_EXE) \
+	VERILOG_FILES="$(MIRRORED_RTL)" \
+	SDC_FILE=$(INPUTS)/flow/flow.sdc
 RESULTS = $(BUILD)/results/sky130hd/stendal_hrc/base
 SRAM = $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8
 SLOW_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: synth floorplan place ci-flow ci-check floorplan-check placed-timing clean
+.PHONY: inputs synth floorplan place ci-flow ci-check floorplan-check placed-timing clean
 
-$(SRAM).lef $(SRAM).lib: flow/sram_views.sh
+inputs:
+	mkdir -p $(INPUTS)
+	rsync -rc --delete rtl constraints flow $(INPUTS)/
+
+$(SRAM).lef $(SRAM).lib: $(INPUTS)/flow/sram_views.sh
 	flow/sram_views.sh $(BUILD)/sram
 
-synth: $(SRAM).lef $(SRAM).lib
+synth: inputs
+	$(MAKE) --no-print-directory $(SRAM).lef
 	$(ORFS) synth
 
 floorplan: synth

@@ -41,7 +41,7 @@ exists yet.
 | Global route | no overflow | 52,710, mostly routes pushed over the SRAMs | r04 |
 | Size | about 40,000 instances | 103,849 at the floorplan (taps excluded), 5,026 buffers added by repair | r04 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at 03202db |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | signoff coverage at the commit that adds the S3 tests |
+| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | `signoff run --only coverage` at 8a55837 |
 
 Runs r01 to r05 are recorded in [runs/](runs/index.rst).
 
@@ -70,9 +70,10 @@ The test command is
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants`, the
 four-state reset check in Icarus, the flow through global placement with the
-constraint and floorplan checks, and `signoff run --early` on the legalized
-placement. It takes about 13 minutes on 8 cores. `make place` runs the flow
-through detailed placement (about 50 minutes, most of it in repair_design),
+constraint and floorplan checks, `signoff run --early` on the legalized
+placement, and a scan flush through the eight chains of that placement in
+Icarus. It takes about 16 minutes on 8 cores. `make place` runs the flow
+through detailed placement (about 55 minutes, most of it in repair_design),
 and `make placed-timing` reads the placed timing in both modes.
 
 Tools the project needs, all used where they are installed:

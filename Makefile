@@ -24,7 +24,7 @@ RESULTS = $(BUILD)/results/sky130hd/stendal_hrc/base
 SRAM = $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8
 SLOW_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: inputs synth floorplan place ci-flow ci-check floorplan-check placed-timing clean
+.PHONY: inputs synth floorplan place cts ci-flow ci-check floorplan-check placed-timing clean
 
 inputs:
 	mkdir -p $(INPUTS)
@@ -104,3 +104,6 @@ picture:
 .PHONY: power-sources
 power-sources:
 	POWER_ODB=$(RESULTS)/$(PLACED).odb POWER_TOML=signoff/power_sources.toml $(OPENROAD) flow/power_sources.tcl
+
+cts: place
+	$(ORFS) cts

@@ -54,6 +54,17 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 export SCAN_CHAINS = 8
 
+# clock tree
+# Without -no_insertion_delay the tree builder puts the leaf clock gates on a
+# tree of their own and pads it with chains of delay buffers.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again with
+# propagated clocks, because the port budgets follow the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
+
 # timing repair
 # The kit clock gates and the clock mux carry no dont_touch, because the
 # resizer then cannot buffer the nets into them (RSZ-3006). Gate cloning is

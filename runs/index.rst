@@ -69,6 +69,16 @@ something are listed below the table.
      - not run
      - 0.66
      - as r04 plus the tree
+   * - r06
+     - r04 with the designed tree's first cut
+     - clock tree, no repair
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - 0.66
+     - as r04 plus the tree
 
 Records
 -------
@@ -77,3 +87,4 @@ Records
 - `r02-first-placement.rst <r02-first-placement.rst>`_: runs r02 and r03, the first placements and global routes
 - `r04-placement-and-congestion.rst <r04-placement-and-congestion.rst>`_: placement at the CI commit and where the overflow lies
 - `r05-stock-clock-tree.rst <r05-stock-clock-tree.rst>`_: a stock clock tree read by the clock and cross-ratio reports
+- `r06-designed-clock-tree.rst <r06-designed-clock-tree.rst>`_: the first cut of the designed tree and what it still misses

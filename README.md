@@ -19,8 +19,8 @@ the tiles of their lanes, logic in the channels, the north-east notch empty.
 
 The block is **not signed off**. It is placed on its designed floorplan with
 placed setup timing met at ss in both modes, but its global route overflows,
-only a stock clock tree has been tried, and no routing or full sign-off run
-exists yet.
+the first cut of the designed clock tree misses its insertion and skew
+targets, and no routing or full sign-off run exists yet.
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ exists yet.
 | Setup at ss_100C_1v60, mode func | closed | worst slack 0.00 ns (clk_s +0.78, clk_h +3.21, clk_q +5.57) at placement, ideal clocks | r04, `make place placed-timing` at ccfa211 |
 | Setup at ss_100C_1v60, mode shift | closed | worst slack 0.00 ns (scan_clk +16.7) at placement, ideal clocks | r04 |
 | Hold at ff_n40C_1v95, both modes | closed | not measured (no clock tree) | none |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 6.62, 14.32, 14.88 ns at ss on a stock tree, not the designed one | r05 |
-| Skew within a domain and on cross-ratio paths | at most 0.6 ns | 1.61 to 3.37 ns within, up to 9.2 ns cross-ratio, at ss on the stock tree | r05 |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 5.12, 5.68, 5.76 ns at ss, first cut of the designed tree, no repair | r06 |
+| Skew within a domain and on cross-ratio paths | at most 0.6 ns | 1.63 to 2.15 ns within, 1.58 ns cross-ratio at ss (0.64 ns at ff) | r06 |
 | Starting utilization | 46% | 46.0% by the specification's measure | `make ci` at 03202db |
 | Per-tile density at the floorplan | at most 60% | 58.2% in the worst tile | `make ci` at 03202db |
 | Static IR drop per rail | at most 2% | not measured | none |
@@ -43,7 +43,7 @@ exists yet.
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at 03202db |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | `signoff run --only coverage` at 8a55837 |
 
-Runs r01 to r05 are recorded in [runs/](runs/index.rst).
+Runs r01 to r06 are recorded in [runs/](runs/index.rst).
 
 ## Status
 
@@ -56,8 +56,10 @@ timing within the plan's gate of -0.65 ns in both modes.
 Open: the design does not route yet. met1 and met2 carry most of the demand
 in the channels between the SRAMs, whose obstructions cover met1 to met4, and
 the router pushes the excess over the SRAMs and the notch (run r04). The
-designed clock tree is not built: a stock tree misses the insertion and skew
-targets by far (run r05). Routing, GDS, the full sign-off run and the
+first cut of the designed clock tree (gates moved to their loads, one level
+of gates and ungated registers, mux locked at the pin) halves the stock
+tree's insertion but still misses 3.5 ns of insertion and 0.6 ns of skew
+(runs r05 and r06), and its timing repair has not run. Routing, GDS, the full sign-off run and the
 hand-off views follow once global route is clean. The
 instance count is 2.6 times the planned 40,000, because the flow's area
 synthesis script maps to small gates and the datapath holds 40 multipliers.

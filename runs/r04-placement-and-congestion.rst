@@ -60,4 +60,16 @@ register read mux in each lane instead of one mux over every shadow, active
 and estimate register at the south edge), and global-route layer adjustments
 that move demand from met2 to met3 and met4.
 
+A second global route of the same placement tested the last of these alone:
+no adjustment on met3 and met4, 0.2 kept on met1 and met2::
+
+    met1    360721     276092   76.54%    8456
+    met2    316970     267686   84.45%   19990
+    met3    308662     184179   59.67%    2045
+    met4    202644      92083   45.44%    2912
+    Total  1188997     820040   68.97%   33403
+
+Overflow fell by 37%, so moving demand to met3 and met4 helps, but met2 stays
+over and the netlist's demand has to fall as well.
+
 Not run: detailed routing, hold analysis, parasitic extraction.

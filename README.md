@@ -14,7 +14,7 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![Legalized global placement of stendal_hrc](doc/placed.png)
 
-Legalized global placement from `make ci` at commit 03202db: eight SRAMs in
+Legalized global placement from `make ci` at commit fef476b: eight SRAMs in
 the tiles of their lanes, logic in the channels, the north-east notch empty.
 
 The block is **not signed off**. It is placed on its designed floorplan with
@@ -31,16 +31,16 @@ targets, and no routing or full sign-off run exists yet.
 | Hold at ff_n40C_1v95, both modes | closed | not measured (no clock tree) | none |
 | Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 5.12, 5.68, 5.76 ns at ss, first cut of the designed tree, no repair | r06 |
 | Skew within a domain and on cross-ratio paths | at most 0.6 ns | 1.63 to 2.15 ns within, 1.58 ns cross-ratio at ss (0.64 ns at ff) | r06 |
-| Starting utilization | 46% | 46.0% by the specification's measure | `make ci` at 03202db |
-| Per-tile density at the floorplan | at most 60% | 58.2% in the worst tile | `make ci` at 03202db |
+| Starting utilization | 46% | 46.0% by the specification's measure | `make ci` at fef476b |
+| Per-tile density at the floorplan | at most 60% | 58.2% in the worst tile | `make ci` at fef476b |
 | Static IR drop per rail | at most 2% | not measured | none |
-| Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | `make ci` at 03202db |
-| Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | `make ci` at 03202db |
-| Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | `make ci` at 03202db |
+| Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | `make ci` at fef476b |
+| Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | `make ci` at fef476b |
+| Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | `make ci` at fef476b |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
 | Global route | no overflow | 52,710, mostly routes pushed over the SRAMs | r04 |
 | Size | about 40,000 instances | 103,849 at the floorplan (taps excluded), 5,026 buffers added by repair | r04 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at 03202db |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at fef476b |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | `signoff run --only coverage` at 8a55837 |
 
 Runs r01 to r06 are recorded in [runs/](runs/index.rst).

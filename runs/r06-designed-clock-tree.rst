@@ -70,4 +70,20 @@ steps are a trunk and region buffers placed by hand, tapped with
 ``-clk_nets``, taps for the deep gate subtrees ahead of the shallow ones, and
 gates split by region where their registers are spread.
 
-Not run: the POST_CTS_TCL repair (``flow/cts_repair.tcl``), hold, routing.
+The POST_CTS_TCL hook (``flow/cts_repair.tcl``) was then started on this tree
+through the flow's ``do-cts``, with the slow and fast corners loaded. It read
+the SDC again with propagated clocks and found no setup violation, but 7,198
+endpoints that miss hold, the worst by 3.0 ns (TNS -12,952 ns), mostly scan
+hops (SCD) and half-band and estimator registers whose launching branch is
+that much earlier::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 7198 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -3.006 | -12952.328 | u_estimator.skew_total[32]$_SDFFCE_PP0P_/SCD
+
+After 2,470 iterations and about 700 buffers the worst was still -2.95 ns,
+so hold repair by buffers alone is not a way out: the skew of the tree has to
+fall first. The repair did not finish within the session and its result is
+not used.
+
+Not run: routing.

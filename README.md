@@ -59,9 +59,10 @@ the router pushes the excess over the SRAMs and the notch (run r04). The
 first cut of the designed clock tree (gates moved to their loads, one level
 of gates and ungated registers, mux locked at the pin) halves the stock
 tree's insertion but still misses 3.5 ns of insertion and 0.6 ns of skew
-(runs r05 and r06), and the repair after it finds 7,198 hold misses of up to 3.0 ns that buffers do not cure. Routing, GDS, the full sign-off run and the
-hand-off views follow once global route is clean. The
-instance count is 2.6 times the planned 40,000, because the flow's area
+(runs r05 and r06), and the repair after it finds 7,198 hold misses of up to
+3.0 ns that buffers do not cure. Routing, GDS, the full sign-off run and the
+hand-off views follow once global route is clean and the tree is balanced.
+The instance count is 2.6 times the planned 40,000, because the flow's area
 synthesis script maps to small gates and the datapath holds 40 multipliers.
 
 ## Building and testing

@@ -79,9 +79,11 @@ below are written for three taps.
 
 The block was planned at about 40,000 instances, with ``TAPS`` to be chosen
 from the first full synthesis as the value whose count comes nearest. At three
-taps the first full synthesis gives about 58,000 instances with the kit's
+taps the first full synthesis gave about 58,000 instances with the kit's
 adder cells and about 102,000 with the flow's area script, on 0.58 to
-0.61 mm2 of cells before scan replacement. The rotator's sixteen multipliers
+0.61 mm2 of cells before scan replacement. The synthesis that is used now (the
+speed script with the adder cells, and the prefix adders kept away from the
+generic ABC pass) gives about 50,000 instances on 0.55 mm2. The rotator's sixteen multipliers
 take about a quarter of the logic, and two or four taps move the count by less
 than 10,000, so no value of ``TAPS`` brings it near 40,000 and the count
 cannot decide it. Three taps are kept because they give the symmetric
@@ -290,7 +292,7 @@ Pipeline and latency
    * - s2
      - clk_s
      - FIR
-     - Tap products in carry-save form
+     - Tap products (radix-4 Booth) in carry-save form
    * - s3
      - clk_s
      - FIR
@@ -302,11 +304,11 @@ Pipeline and latency
    * - s5
      - clk_s
      - Rotator
-     - Products resolved
+     - Carry-save sum of each tile row
    * - s6
      - clk_s
      - Rotator
-     - Partial sum of each tile row
+     - Resolved sum of each tile row
    * - s7
      - clk_s
      - Rotator
@@ -653,12 +655,22 @@ The budgets are logic and wire delay at ss_100C_1v60. A clk_s stage starts from
 13.033 ns and loses 0.40 ns of uncertainty, 0.53 ns of setup and 0.79 ns of
 clock-to-Q, which leaves 11.31 ns. The 5% late derate on the data path leaves
 11.31 / 1.05 = 10.77 ns, and a skew allowance of 0.6 ns leaves about 10.2 ns.
-At about 1.2 ns per full adder or mux4 level at ss, a clk_s stage holds about
-8 adder levels. A resolved four-tap sum would need about 11 ns, so the FIR
-reduces all tap products in one carry-save tree in s2 and leaves only the last
-3:2 level, the carry-propagate add, rounding and saturation to s3. Three taps
-(31 rows) and four taps (41 rows) both need 7 full-adder levels down to three
-rows, so the pipeline and the latency do not depend on ``TAPS``.
+At about 1.1 ns per full-adder level at ss, a clk_s stage holds about 8 adder
+levels before wires. A resolved three-tap sum would need about 11 ns, so the
+FIR reduces all tap products in one carry-save tree in s2 and leaves the
+carry-propagate add, rounding and saturation to s3. Each tap's product takes
+five radix-4 Booth rows of the 10-bit sample and one row for the negation
+bits, so three taps and the rounding constant give 19 rows and six full-adder
+levels (four taps, 25 rows, need seven). With one row per sample bit the 31
+rows needed eight levels, which left no room for the wires after placement.
+
+The rotator keeps each lane's weight products in carry-save form (s4). Every
+product row is summed at the full 30-bit sum width with its Baugh-Wooley
+constant, so the two halves of a product add up to the product itself modulo
+2^30 and need no resolving add in the lane. s5 reduces the six halves of a
+tile row (three lanes) to two in three full-adder levels after the wire from
+the lanes, s6 resolves each tile row with one carry-propagate add, and s7 adds
+the three row sums at the elbow.
 
 The same arithmetic on 26.066 ns gives 24.35 / 1.05 - 0.6 = 22.6 ns, and clk_h
 stages are held to 22 ns. A clk_q stage would have about 47 ns in func, but
@@ -931,7 +943,7 @@ for sky130 SRAM rows, and channel mouths get soft blockages.
 
 The ADC inputs are ordered on the west edge by the tile row of their lane, one
 row per gap below the row's SRAM, so each bus runs along one row. The rotator
-sums each row in s6 (lanes 0 to 2, 3 to 5, 6 and 7), and the three row sums
+sums each row in s5 and s6 (lanes 0 to 2, 3 to 5, 6 and 7), and the three row sums
 meet at the elbow in s7. The I/Q outputs and ``phase_h`` leave on the east
 edge between the two east-arm SRAMs, and the AXI, reset and scan pins on the
 south edge. The clock pins sit on the notch's south side at its west end,

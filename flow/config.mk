@@ -20,9 +20,12 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE ?= $(FLOW_DIR)/flow.sdc
 export SYNTH_HDL_FRONTEND = slang
-export ABC_AREA = 1
-export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# Without -noabc the generic ABC pass inside synth restructures the prefix
+# adders into ripple chains (a 26-bit adder went from 11 to 32 levels). The
+# speed script with the kit's adder cells then gives half the cells of the
+# area script, which is what the channels between the SRAMs can route.
+export ABC_AREA = 0
+export SYNTH_ARGS = -flatten -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 13033
 # enable flops have only the slow sedf* as scan twins, so enables stay in logic
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1

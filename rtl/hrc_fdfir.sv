@@ -15,13 +15,10 @@ module hrc_fdfir
 );
 
   localparam int WIDTH = TAP_WIDTH + ADC_WIDTH + 2;
-  localparam int ROWS = TAPS * ADC_WIDTH + 1;
+  localparam int DIGITS = ADC_WIDTH / 2;
+  localparam int ROWS = TAPS * (DIGITS + 1) + 1;
   localparam int DROP = 4;
-
-  // baugh-wooley correction of every product, plus 2^(DROP-1) - 1 for rounding
-  localparam logic signed [WIDTH-1:0] PRODUCT_CONSTANT =
-    (WIDTH'(1) <<< (TAP_WIDTH - 1)) + (WIDTH'(1) <<< (ADC_WIDTH - 1)) - (WIDTH'(1) <<< (TAP_WIDTH + ADC_WIDTH - 1));
-  localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(TAPS) * PRODUCT_CONSTANT + WIDTH'((1 << (DROP - 1)) - 1);
+  localparam logic [WIDTH-1:0] ROUNDING = WIDTH'((1 << (DROP - 1)) - 1);
 
   logic [TAPS-1:0][ADC_WIDTH-1:0] window;
   logic [TAPS-2:0][ADC_WIDTH-1:0] history;
@@ -37,16 +34,35 @@ module hrc_fdfir
   logic clk_partial;
   logic clk_sum;
 
-  // baugh-wooley row i of x * h, sign row and sign column inverted
-  function automatic logic [WIDTH-1:0] product_row(
+  // radix-4 booth digit j of x selects 0, h or 2h, inverted for a negative
+  // digit. The row is sign-extended to the full width, and the +1 of the
+  // negation goes into a correction row.
+  function automatic logic [WIDTH-1:0] booth_row(
     input logic [ADC_WIDTH-1:0] x,
     input logic [TAP_WIDTH-1:0] h,
-    input int i
+    input int j
+  );
+    logic low;
+    logic one;
+    logic two;
+    logic negative;
+    logic [WIDTH-1:0] multiple;
+    low = (j == 0) ? 1'b0 : x[2*j-1];
+    one = x[2*j] ^ low;
+    two = (x[2*j+1] & ~x[2*j] & ~low) | (~x[2*j+1] & x[2*j] & low);
+    negative = x[2*j+1];
+    multiple = ({WIDTH{one}} & WIDTH'(signed'(h))) | ({WIDTH{two}} & (WIDTH'(signed'(h)) << 1));
+    multiple = multiple ^ {WIDTH{negative}};
+    return multiple << (2 * j);
+  endfunction
+
+  function automatic logic [WIDTH-1:0] booth_correction(
+    input logic [ADC_WIDTH-1:0] x
   );
     logic [WIDTH-1:0] row;
     row = '0;
-    for (int j = 0; j < TAP_WIDTH; j++) begin
-      row[i+j] = (x[i] & h[j]) ^ ((i == ADC_WIDTH - 1) != (j == TAP_WIDTH - 1));
+    for (int j = 0; j < DIGITS; j++) begin
+      row[2*j] = x[2*j+1];
     end
     return row;
   endfunction
@@ -90,12 +106,13 @@ module hrc_fdfir
 
   // s2 partial products of every tap, in carry-save form
   for (genvar k = 0; k < TAPS; k++) begin : gen_tap
-    for (genvar i = 0; i < ADC_WIDTH; i++) begin : gen_row
-      assign rows[k*ADC_WIDTH+i] = product_row(window[k], taps[k], i);
+    for (genvar j = 0; j < DIGITS; j++) begin : gen_digit
+      assign rows[k*(DIGITS+1)+j] = booth_row(window[k], taps[k], j);
     end
+    assign rows[k*(DIGITS+1)+DIGITS] = booth_correction(window[k]);
   end
 
-  assign rows[ROWS-1] = ROW_CONSTANT;
+  assign rows[ROWS-1] = ROUNDING;
 
   hrc_csa_tree #(
     .ROWS(ROWS),

@@ -20,8 +20,8 @@ module hrc_rotator
   localparam int TILE_ROWS = 3;
   localparam int DROP = 10;
 
-  localparam logic [PRODUCT_WIDTH-1:0] PRODUCT_CONSTANT =
-    (PRODUCT_WIDTH'(1) << (SAMPLE_WIDTH - 1)) + (PRODUCT_WIDTH'(1) << (WEIGHT_WIDTH - 1)) - (PRODUCT_WIDTH'(1) << (PRODUCT_WIDTH - 1));
+  localparam logic [SUM_WIDTH-1:0] LANE_CONSTANT =
+    (SUM_WIDTH'(1) << (SAMPLE_WIDTH - 1)) + (SUM_WIDTH'(1) << (WEIGHT_WIDTH - 1)) - (SUM_WIDTH'(1) << (PRODUCT_WIDTH - 1));
   localparam logic [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'((1 << (DROP - 1)) - 1);
 
   // baugh-wooley row i of y * w, sign row and sign column inverted
@@ -39,37 +39,36 @@ module hrc_rotator
   endfunction
 
   logic product_valid;
-  logic resolved_valid;
+  logic saved_valid;
   logic row_valid;
-  logic signed [PRODUCT_WIDTH-1:0] product_i [LANES];
-  logic signed [PRODUCT_WIDTH-1:0] product_q [LANES];
+  logic [1:0][SUM_WIDTH-1:0] product_i [LANES];
+  logic [1:0][SUM_WIDTH-1:0] product_q [LANES];
   logic [SUM_WIDTH-1:0] row_sum_i [TILE_ROWS];
   logic [SUM_WIDTH-1:0] row_sum_q [TILE_ROWS];
 
-  // s4 products in carry-save form, s5 resolved, one tile per lane
+  // s4 products in carry-save form, one tile per lane. The rows and the
+  // constant are summed at the full sum width, so the two halves add up to
+  // the product modulo 2^SUM_WIDTH and need no sign extension later.
   for (genvar p = 0; p < LANES; p++) begin : gen_lane
-    logic [ROWS-1:0][PRODUCT_WIDTH-1:0] rows_i;
-    logic [ROWS-1:0][PRODUCT_WIDTH-1:0] rows_q;
-    logic [1:0][PRODUCT_WIDTH-1:0] tree_i;
-    logic [1:0][PRODUCT_WIDTH-1:0] tree_q;
-    logic [1:0][PRODUCT_WIDTH-1:0] saved_i;
-    logic [1:0][PRODUCT_WIDTH-1:0] saved_q;
-    logic signed [PRODUCT_WIDTH-1:0] resolved_i;
-    logic signed [PRODUCT_WIDTH-1:0] resolved_q;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] rows_i;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] rows_q;
+    logic [1:0][SUM_WIDTH-1:0] tree_i;
+    logic [1:0][SUM_WIDTH-1:0] tree_q;
+    logic [1:0][SUM_WIDTH-1:0] saved_i;
+    logic [1:0][SUM_WIDTH-1:0] saved_q;
     logic clk_product;
-    logic clk_resolved;
 
     for (genvar i = 0; i < WEIGHT_WIDTH; i++) begin : gen_row
-      assign rows_i[i] = product_row(samples[p], weight_i[p], i);
-      assign rows_q[i] = product_row(samples[p], weight_q[p], i);
+      assign rows_i[i] = SUM_WIDTH'(product_row(samples[p], weight_i[p], i));
+      assign rows_q[i] = SUM_WIDTH'(product_row(samples[p], weight_q[p], i));
     end
 
-    assign rows_i[ROWS-1] = PRODUCT_CONSTANT;
-    assign rows_q[ROWS-1] = PRODUCT_CONSTANT;
+    assign rows_i[ROWS-1] = LANE_CONSTANT;
+    assign rows_q[ROWS-1] = LANE_CONSTANT;
 
     hrc_csa_tree #(
       .ROWS(ROWS),
-      .WIDTH(PRODUCT_WIDTH)
+      .WIDTH(SUM_WIDTH)
     ) u_tree_i (
       .rows(rows_i),
       .result(tree_i)
@@ -77,7 +76,7 @@ module hrc_rotator
 
     hrc_csa_tree #(
       .ROWS(ROWS),
-      .WIDTH(PRODUCT_WIDTH)
+      .WIDTH(SUM_WIDTH)
     ) u_tree_q (
       .rows(rows_q),
       .result(tree_q)
@@ -103,69 +102,87 @@ module hrc_rotator
       end
     end
 
-    hrc_clock_gate u_gate_resolved_s (
-      .clk(clk),
-      .enable(product_valid | clear),
-      .scan_en(scan_en),
-      .gclk(clk_resolved)
-    );
+    assign product_i[p] = saved_i;
+    assign product_q[p] = saved_q;
+  end
 
-    always_ff @(posedge clk_resolved or negedge rst_n) begin
-      if (!rst_n) begin
-        resolved_i <= '0;
-        resolved_q <= '0;
-      end else if (clear) begin
-        resolved_i <= '0;
-        resolved_q <= '0;
-      end else begin
-        resolved_i <= PRODUCT_WIDTH'(prefix_sum(48'(saved_i[0]), 48'(saved_i[1]), 1'b0));
-        resolved_q <= PRODUCT_WIDTH'(prefix_sum(48'(saved_q[0]), 48'(saved_q[1]), 1'b0));
+  // s5 carry-save sum of each tile row, lane p in row p / 3, s6 resolved
+  for (genvar r = 0; r < TILE_ROWS; r++) begin : gen_tile_row
+    localparam int FIRST = 3 * r;
+    localparam int TERMS = 7;
+    logic [TERMS-1:0][SUM_WIDTH-1:0] terms_i;
+    logic [TERMS-1:0][SUM_WIDTH-1:0] terms_q;
+    logic [1:0][SUM_WIDTH-1:0] tree_i;
+    logic [1:0][SUM_WIDTH-1:0] tree_q;
+    logic [1:0][SUM_WIDTH-1:0] saved_i;
+    logic [1:0][SUM_WIDTH-1:0] saved_q;
+    logic [SUM_WIDTH-1:0] sum_i;
+    logic [SUM_WIDTH-1:0] sum_q;
+    logic clk_saved;
+    logic clk_row;
+
+    for (genvar l = 0; l < 3; l++) begin : gen_term
+      if (FIRST + l < LANES) begin : gen_lane_term
+        assign terms_i[2*l] = product_i[FIRST+l][0];
+        assign terms_i[2*l+1] = product_i[FIRST+l][1];
+        assign terms_q[2*l] = product_q[FIRST+l][0];
+        assign terms_q[2*l+1] = product_q[FIRST+l][1];
+      end else begin : gen_no_term
+        assign terms_i[2*l] = '0;
+        assign terms_i[2*l+1] = '0;
+        assign terms_q[2*l] = '0;
+        assign terms_q[2*l+1] = '0;
       end
     end
 
-    assign product_i[p] = resolved_i;
-    assign product_q[p] = resolved_q;
-  end
-
-  // s6 partial sum of each tile row, lane p in row p / 3
-  for (genvar r = 0; r < TILE_ROWS; r++) begin : gen_tile_row
-    localparam int FIRST = 3 * r;
-    logic [SUM_WIDTH-1:0] term_a_i;
-    logic [SUM_WIDTH-1:0] term_b_i;
-    logic [SUM_WIDTH-1:0] term_c_i;
-    logic [SUM_WIDTH-1:0] term_a_q;
-    logic [SUM_WIDTH-1:0] term_b_q;
-    logic [SUM_WIDTH-1:0] term_c_q;
-    logic [SUM_WIDTH-1:0] sum_bits_i;
-    logic [SUM_WIDTH-1:0] sum_bits_q;
-    logic [SUM_WIDTH-1:0] carry_i;
-    logic [SUM_WIDTH-1:0] carry_q;
-    logic [SUM_WIDTH-1:0] sum_i;
-    logic [SUM_WIDTH-1:0] sum_q;
-    logic clk_row;
-
-    assign term_a_i = SUM_WIDTH'(product_i[FIRST]);
-    assign term_b_i = SUM_WIDTH'(product_i[FIRST+1]);
-    assign term_a_q = SUM_WIDTH'(product_q[FIRST]);
-    assign term_b_q = SUM_WIDTH'(product_q[FIRST+1]);
-
     // the short row carries the rounding constant of the final sum
     if (FIRST + 2 < LANES) begin : gen_full
-      assign term_c_i = SUM_WIDTH'(product_i[FIRST+2]);
-      assign term_c_q = SUM_WIDTH'(product_q[FIRST+2]);
+      assign terms_i[TERMS-1] = '0;
+      assign terms_q[TERMS-1] = '0;
     end else begin : gen_short
-      assign term_c_i = ROUNDING;
-      assign term_c_q = ROUNDING;
+      assign terms_i[TERMS-1] = ROUNDING;
+      assign terms_q[TERMS-1] = ROUNDING;
     end
 
-    assign sum_bits_i = term_a_i ^ term_b_i ^ term_c_i;
-    assign sum_bits_q = term_a_q ^ term_b_q ^ term_c_q;
-    assign carry_i = ((term_a_i & term_b_i) | (term_a_i & term_c_i) | (term_b_i & term_c_i)) << 1;
-    assign carry_q = ((term_a_q & term_b_q) | (term_a_q & term_c_q) | (term_b_q & term_c_q)) << 1;
+    hrc_csa_tree #(
+      .ROWS(TERMS),
+      .WIDTH(SUM_WIDTH)
+    ) u_tree_i (
+      .rows(terms_i),
+      .result(tree_i)
+    );
+
+    hrc_csa_tree #(
+      .ROWS(TERMS),
+      .WIDTH(SUM_WIDTH)
+    ) u_tree_q (
+      .rows(terms_q),
+      .result(tree_q)
+    );
+
+    hrc_clock_gate u_gate_saved_s (
+      .clk(clk),
+      .enable(product_valid | clear),
+      .scan_en(scan_en),
+      .gclk(clk_saved)
+    );
+
+    always_ff @(posedge clk_saved or negedge rst_n) begin
+      if (!rst_n) begin
+        saved_i <= '0;
+        saved_q <= '0;
+      end else if (clear) begin
+        saved_i <= '0;
+        saved_q <= '0;
+      end else begin
+        saved_i <= tree_i;
+        saved_q <= tree_q;
+      end
+    end
 
     hrc_clock_gate u_gate_row_s (
       .clk(clk),
-      .enable(resolved_valid | clear),
+      .enable(saved_valid | clear),
       .scan_en(scan_en),
       .gclk(clk_row)
     );
@@ -178,8 +195,8 @@ module hrc_rotator
         sum_i <= '0;
         sum_q <= '0;
       end else begin
-        sum_i <= SUM_WIDTH'(prefix_sum(48'(sum_bits_i), 48'(carry_i), 1'b0));
-        sum_q <= SUM_WIDTH'(prefix_sum(48'(sum_bits_q), 48'(carry_q), 1'b0));
+        sum_i <= SUM_WIDTH'(prefix_sum(48'(saved_i[0]), 48'(saved_i[1]), 1'b0));
+        sum_q <= SUM_WIDTH'(prefix_sum(48'(saved_q[0]), 48'(saved_q[1]), 1'b0));
       end
     end
 
@@ -232,18 +249,18 @@ module hrc_rotator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      resolved_valid <= 1'b0;
+      saved_valid <= 1'b0;
       row_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (clear) begin
       product_valid <= 1'b0;
-      resolved_valid <= 1'b0;
+      saved_valid <= 1'b0;
       row_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       product_valid <= sample_valid[0];
-      resolved_valid <= product_valid;
-      row_valid <= resolved_valid;
+      saved_valid <= product_valid;
+      row_valid <= saved_valid;
       out_valid <= row_valid;
     end
   end

@@ -107,3 +107,86 @@ power-sources:
 
 cts: place
 	$(ORFS) cts
+
+.PHONY: route finish views write-views signoff signoff-run signoff-reports hold
+# hold at the fast corner, in a session without the slow corner
+FAST_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+HOLD_STAMP = $(RESULTS)/4_cts_hold.done
+hold: cts
+	$(MAKE) --no-print-directory $(HOLD_STAMP)
+
+$(HOLD_STAMP): $(RESULTS)/4_cts.odb
+	HOLD_ODB=$(RESULTS)/4_cts.odb HOLD_SDC=flow/flow.sdc HOLD_LIBS="$(FAST_LIBERTY) $(SRAM).lib" \
+	  HOLD_SLACK_MARGIN=0.05 PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) flow/hold_repair.tcl > $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log; exit 1; }
+	touch $@
+
+route: hold
+	$(ORFS) route
+
+# Sign-off times the layout again on extracted parasitics, so the final
+# report skips its own timing.
+finish: route
+	$(ORFS) SKIP_REPORT_METRICS=1 finish
+
+# hand-off views
+# Each corner's parasitics and timing model are written in a session of its
+# own, because with both corners loaded the fast model takes the slow
+# clock-to-output and hides hold misses at the top.
+VIEWS = $(BUILD)/views
+views: finish
+	$(MAKE) --no-print-directory write-views
+
+write-views:
+	mkdir -p $(VIEWS)
+	for corner in ss ff; do \
+	  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CORNER=$$corner VIEWS_SDC=constraints/func.sdc VIEWS_DIR=$(VIEWS) \
+	    SRAM_LIB=$(SRAM).lib $(OPENROAD) flow/write_views.tcl > $(VIEWS)/write_views_$$corner.log 2>&1 || \
+	    { tail -n 20 $(VIEWS)/write_views_$$corner.log; exit 1; }; \
+	done
+	grep -h "write_views:" $(VIEWS)/write_views_ss.log
+	cp $(RESULTS)/6_final.gds $(VIEWS)/stendal_hrc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/stendal_hrc.v
+	cp constraints/func.sdc constraints/shift.sdc flow/pin_order.cfg $(VIEWS)/
+
+# sign-off from a clean build
+# Every step runs even after a failure, and the target fails at the end if
+# any step failed, so one run lists every miss. The floorplan check reads
+# the placed database, because it stops on the wires of a routed one.
+SIGNOFF_STEPS = finish write-views signoff-run signoff-reports floorplan-check reset-x scan-shift
+signoff:
+	$(MAKE) --no-print-directory clean
+	rm -rf $(VIEWS) $(SIGNOFF_OUT)/full $(SIGNOFF_OUT)/reports
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  placed=6_final; \
+	  [ $$step = floorplan-check ] && placed=3_place; \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step PLACED=$$placed || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
+
+# Only SIGNOFF PASS counts here. An open item on the pending list still
+# fails the target, because the design is then not signed off.
+signoff-run:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/stendal_hrc.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log
+	tail -n 1 $(SIGNOFF_OUT)/full.log | grep -q "^SIGNOFF PASS"
+
+# clock and cross-ratio reports at both corners on the sign-off parasitics
+SIGNOFF_CORNERS = ss:ss_100C_1v60 ff:ff_n40C_1v95
+signoff-reports:
+	mkdir -p $(SIGNOFF_OUT)/reports
+	@failed=""; \
+	for entry in $(SIGNOFF_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  for report in clock_report cross_ratio_report; do \
+	    ODB=$(RESULTS)/6_final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/full/parasitics/$${entry#*:}.spef \
+	      SRAM_LIB=$(SRAM).lib openroad -no_init -exit -no_splash -threads $(NUM_CORES) signoff/scripts/$$report.tcl \
+	      > $(SIGNOFF_OUT)/reports/$${report}_$$corner.log 2>&1 || failed="$$failed $${report}_$$corner"; \
+	    tail -n 1 $(SIGNOFF_OUT)/reports/$${report}_$$corner.log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-reports: FAIL in$$failed"; exit 1; fi

@@ -58,12 +58,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 export SCAN_CHAINS = 8
 
 # clock tree
-# Without -no_insertion_delay the tree builder puts the leaf clock gates on a
-# tree of their own and pads it with chains of delay buffers.
+# flow/cts.tcl builds the whole tree by hand, from the mux to the leaf
+# gates, and hands the tree builder one single-sink net by -clk_nets,
+# which it skips. Without that list the builder would buffer the tree
+# again.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
-# Timing is repaired in POST_CTS_TCL, once the SDC has been read again with
-# propagated clocks, because the port budgets follow the built tree.
+export CTS_ARGS =
+# The delay cells that balance the tree and the timing repair follow in
+# POST_CTS_TCL, once the SDC has been read again with propagated clocks,
+# because the port budgets follow the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
@@ -74,4 +77,29 @@ export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
 # off instead, so every leaf gate keeps its name and its generated clock.
 export SKIP_GATE_CLONING = 1
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# sign-off derates every path by 5%, which the flow does not
+export SETUP_SLACK_MARGIN = 0.2
+
+# global route
+# Layer adjustments and the tie cell padding are set in the hook. Antenna
+# repair runs in the POST hook, because the stock step takes no ratio margin.
+export MIN_ROUTING_LAYER = met1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+# The last few hundred overflows, most of them at SRAM pin edges, are left to
+# the detailed router (run r08).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+# Timing after global route is repaired by the ECO stage, one corner a
+# session, for the reason given at the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# detailed route
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# finish
+# Metal fill stays off. The kit's deck does not read fill, and the stock
+# layer map streams its shapes to the wrong layers.
+export USE_FILL = 0
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,31 +1,195 @@
-set block [ord::get_db_block]
+# The flow sources this file inside a proc, so the names that the procs
+# below share are declared global.
+global block micron core_x core_y tile_width tile_height
 
-# leaf clock gates
-# Each gate is sized up and moved to the centre of its loads to keep its
-# own net short. Detailed placement after the tree legalizes them.
-set gate_cell sky130_fd_sc_hd__sdlclkp_4
-foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
-  set inst [sta::sta_to_db_inst $gate]
-  replace_cell [get_full_name $gate] $gate_cell
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
-  }
-  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
-  $inst setPlacementStatus PLACED
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set tile_width [expr {([$core xMax] - $core_x) / 3}]
+set tile_height [expr {([$core yMax] - $core_y) / 3}]
+
+# A sink that the legalizer left over the notch joins the nearer of the two
+# tiles beside it.
+proc tile_of {x y} {
+    global core_x core_y tile_width tile_height
+    set column [expr {min(2, max(0, int(($x - $core_x) / $tile_width)))}]
+    set row [expr {min(2, max(0, int(($y - $core_y) / $tile_height)))}]
+    if {$column == 2 && $row == 2} {
+        if {$x - $core_x - 2 * $tile_width < $y - $core_y - 2 * $tile_height} {
+            set column 1
+        } else {
+            set row 1
+        }
+    }
+    return "${column}_$row"
+}
+
+# Items are {x y object}. Groups are split at the median of their longer
+# side until each has at most size items and spans at most span microns.
+proc split_groups {items size span} {
+    global micron
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && max($width, $height) <= $span * $micron} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_groups [lrange $sorted $half end] $size $span]]
+}
+
+proc centre_of {items} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    set count [llength $items]
+    return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
+
+proc sink_item {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y $iterm]
+}
+
+proc place_at {inst point} {
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+}
+
+# A new clock cell drives a new net that takes over the given sinks.
+proc add_driver {master name net_name point sinks} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    place_at $inst $point
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm [expr {$master eq "sky130_fd_sc_hd__sdlclkp_4" ? "GCLK" : "X"}]] connect $net
+    return $inst
 }
 
 # clock mux
-# The mux beside the clk_s pin drives the wire to the root of the tree, so
-# it takes the strongest size. It is locked because the tree builder would
-# otherwise move it to the root and leave the long wire to the port.
+# The mux is locked beside the clk_s pin, where the trunk starts, so that
+# the port drives no long wire.
 set root_net [$block findNet clk_root]
+if {$root_net eq "NULL"} {
+    error "net clk_root not found"
+}
 set mux [[$root_net getFirstOutput] getInst]
 replace_cell [$mux getName] sky130_fd_sc_hd__mux2_8
 $mux setPlacementStatus LOCKED
+
+# leaf clock gates
+# Every gate is cloned until each copy drives at most 24 registers within
+# 150 um, and each copy sits at the centre of its own registers. A copy
+# keeps the clock suffix of its original (u_gate_line_3_h for
+# u_gate_line_h), so that the constraints find it as they find the
+# original.
+foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
+    set inst [sta::sta_to_db_inst $gate]
+    replace_cell [get_full_name $gate] sky130_fd_sc_hd__sdlclkp_4
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        sink_item $iterm
+    }]
+    set groups [split_groups $loads 24 150]
+    place_at $inst [centre_of [lindex $groups 0]]
+
+    if {![regexp {^(.*)_([shq])(\\?\.u_icg)$} [$inst getName] whole stem suffix tail]} {
+        error "clock gate [$inst getName] does not end in _s, _h or _q"
+    }
+    set copy 1
+    foreach group [lrange $groups 1 end] {
+        incr copy
+        set clone [add_driver sky130_fd_sc_hd__sdlclkp_4 ${stem}_${copy}_$suffix$tail [$gate_net getName]_$copy [centre_of $group] \
+            [lmap item $group {lindex $item 2}]]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+    }
+}
+
+# ungated registers
+# Registers behind no gate get a buffer in the place of one, so that
+# their clock arrives with the gated registers'.
+set ungated [lmap iterm [$root_net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || [string match sky130_fd_sc_hd__sdlclkp* $cell]} continue
+    sink_item $iterm
+}]
+set count 0
+foreach group [split_groups $ungated 24 150] {
+    incr count
+    set buffer [add_driver sky130_fd_sc_hd__clkbuf_4 u_clock_ungated_$count clock_ungated_$count [centre_of $group] \
+        [lmap item $group {lindex $item 2}]]
+    [$buffer findITerm A] connect $root_net
+}
+
+# regions and clusters
+# Every tile of the L is split into two regions, each with its own region
+# buffer. A region buffer drives cluster buffers, each with at most 16
+# gates within 200 um, placed at their centre.
+set tiles [dict create]
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set item [sink_item $iterm]
+    dict lappend tiles [tile_of {*}[lrange $item 0 1]] $item
+}
+set trunks [dict create]
+dict for {tile sinks} $tiles {
+    set clusters {}
+    set count 0
+    foreach group [split_groups $sinks 16 200] {
+        incr count
+        set cluster [add_driver sky130_fd_sc_hd__clkbuf_16 u_clock_cluster_${tile}_$count clock_cluster_${tile}_$count [centre_of $group] \
+            [lmap item $group {lindex $item 2}]]
+        lassign [$cluster getLocation] x y
+        lappend clusters [list $x $y [$cluster findITerm A]]
+    }
+    set count 0
+    foreach half [split_groups $clusters [expr {([llength $clusters] + 1) / 2}] 10000] {
+        incr count
+        set region [add_driver sky130_fd_sc_hd__clkbuf_16 u_clock_region_${tile}_$count clock_region_${tile}_$count [centre_of $half] \
+            [lmap item $half {lindex $item 2}]]
+        dict lappend trunks $tile [$region findITerm A]
+    }
+}
+
+# trunk
+# Each tile is fed by its own buffer beside the mux, so that no stage of
+# the trunk drives more than one long wire.
+set mux_point [$mux getLocation]
+dict for {tile regions} $trunks {
+    set trunk [add_driver sky130_fd_sc_hd__clkbuf_16 u_clock_trunk_$tile clock_trunk_$tile $mux_point $regions]
+    [$trunk findITerm A] connect $root_net
+}
+global_connect
+
+# The tree above is complete. The tree builder is given one net that it
+# skips (a single sink), because without a list of nets it would buffer
+# the whole tree again.
+set skipped ""
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 2} {
+        set skipped [$net getName]
+        break
+    }
+}
+if {$skipped eq ""} {
+    error "no single-sink clock net to hand to the tree builder"
+}
+lappend ::env(CTS_ARGS) -clk_nets $skipped

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/results/sky130hd/stendal_hrc/base/1_synth.v"
+synth = "build/results/sky130hd/stendal_hrc/base/1_2_yosys.v"
 odb = "build/results/sky130hd/stendal_hrc/base/6_final.odb"
 gds = "build/results/sky130hd/stendal_hrc/base/6_final.gds"
 
@@ -34,6 +34,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the RTL's scan outputs are tied low and its scan inputs read nothing"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a dlxtn lockup latch sits where a scan chain passes between clk_s, clk_h and clk_q registers, because their branches keep different insertion delays in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no register field lies in write data bits 13 to 15 or 26 to 31, so those bits are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, never EXOKAY or DECERR, so the low response bit stays 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[13]", "axi_rdata[15]"]
+reason = "no readable register has a bit set at 13 or 15 (ID is 0x4852_4301, and every field leaves both bits free), so both read as 0"
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released by one synchronizer per clock"
 
 # ports the specification gives no budget
 [[timing.port]]

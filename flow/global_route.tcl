@@ -1,0 +1,15 @@
+# layer adjustments
+# They are set here and not in FASTROUTE_TCL, because the global placer
+# reads the floorplan's adjustments as well and inflates cells by them.
+foreach {layer adjustment} {met1 0.1 met2 0.05 met3 0.0 met4 0.0} {
+  set name GRT_ADJUST_[string toupper $layer]
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    set adjustment $::env($name)
+  }
+  set_global_routing_layer_adjustment $layer $adjustment
+  puts "global route: $layer adjustment $adjustment"
+}
+
+# tie cell padding
+# The repair in this stage legalizes again.
+source $::env(FLOW_DIR)/placement_padding.tcl

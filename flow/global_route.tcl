@@ -13,3 +13,17 @@ foreach {layer adjustment} {met1 0.1 met2 0.05 met3 0.0 met4 0.0} {
 # tie cell padding
 # The repair in this stage legalizes again.
 source $::env(FLOW_DIR)/placement_padding.tcl
+
+# congestion left to the detailed router
+# The stock step reroutes incrementally after power recovery without
+# -allow_congestion and stops on the overflow that the first global route
+# accepted, so every global route in this stage gets the flag.
+if { [info commands ::global_route_stock] eq "" } {
+  rename ::global_route ::global_route_stock
+  proc ::global_route { args } {
+    if { "-start_incremental" ni $args && "-allow_congestion" ni $args } {
+      lappend args -allow_congestion
+    }
+    ::global_route_stock {*}$args
+  }
+}

@@ -857,18 +857,21 @@ no placement and no routing on any layer, and the hand-off LEF marks it.
 W and H follow from a starting utilization of 46%, defined as standard-cell
 area at the floorplan (scan cells and taps included) over the L-shaped core
 area less the SRAM footprints. One SRAM is 479.78 x 397.5 um, or 0.1907 mm2,
-and eight take 1.526 mm2. The floorplan of the full design holds 0.658 mm2
-of cells after the 7,119 scan flops have replaced the plain flops. Taps take
+and eight take 1.526 mm2. The floorplan of the full design holds 0.600 mm2
+of cells after the 7,081 scan flops have replaced the plain flops. Taps take
 0.46 um in every 28 um of row, or 1.6% of the free area, so the cells need
-0.658 / (0.46 - 0.016) = 1.482 mm2 and the L-shaped core
-1.482 + 1.526 = 3.008 mm2. The L is 8/9 of its bounding box, and the core
+about 0.600 / (0.46 - 0.016) = 1.351 mm2 and the L-shaped core
+1.351 + 1.526 = 2.877 mm2. The L is 8/9 of its bounding box, and the core
 sits 10.12 um inside the outline on the sides and 10.88 um at the top and
 bottom (22 sites and 4 rows). The floorplan script widens a square outline in
 steps of three sites until the core is large enough and rounds its thirds to
-whole sites and rows, which gives an outline of 1863.00 x 1860.48 um with a
-notch of 621.00 x 620.16 um, an L-shaped core of 3.003 mm2 and a planned
-utilization of 46.1% with taps. The script repeats this from the cell area of
-each synthesis.
+whole sites and rows. Because of that rounding the planned utilization moves
+in steps of about half a point. At a setting of 46% the outline is
+1822.98 x 1819.68 um and the south-east tile plans 60.1%, over the limit
+below, so the flow sets 45.8%. That gives an outline of 1825.74 x 1827.84 um
+with a notch of 608.58 x 609.28 um, an L-shaped core of 2.890 mm2 and a
+planned utilization of 45.6% with taps (45.5% in the floorplan check). The
+script repeats this from the cell area of each synthesis.
 
 Tiles
 -----
@@ -947,9 +950,22 @@ sums each row in s5 and s6 (lanes 0 to 2, 3 to 5, 6 and 7), and the three row su
 meet at the elbow in s7. The I/Q outputs and ``phase_h`` leave on the east
 edge between the two east-arm SRAMs, and the AXI, reset and scan pins on the
 south edge. The clock pins sit on the notch's south side at its west end,
-which is the outline edge nearest the notch's south-west corner, and the trunk
-runs from there to about (0.46 W, 0.46 H), from which both arms are reached
-over similar distances.
+which is the outline edge nearest the notch's south-west corner, and the clock
+mux is locked beside the clk_s pin.
+
+The clock tree is built by the flow's own script, not by the tree builder.
+Beside the mux, one trunk buffer for each tile drives a single wire to that
+tile. Each tile has two region buffers, and each region buffer drives cluster
+buffers that serve at most 16 leaf drivers within 200 um. Every leaf gate is
+cloned until each copy drives at most 24 registers within 150 um, and sits at
+their centre. A clone keeps the clock suffix of its original
+(``u_gate_line_3_h`` beside ``u_gate_line_h``), so the constraints find it.
+Registers behind no gate get a clock buffer in the place of a gate. Delay
+cells at the leaf drivers' clock inputs then bring every register's arrival
+to within about 0.25 ns of the latest at ss. The first cut, a trunk to about
+(0.46 W, 0.46 H) with the tree builder below it, missed insertion by up to
+2.3 ns, because one level of the builder's tree drove long wires at fanout 13
+and several gates drove registers spread over 600 to 1200 um.
 
 Power
 -----

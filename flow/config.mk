@@ -31,8 +31,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 13033
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # floorplan
-# 46% by the specification's measure. The setting is a little lower because
-# at 46.1% the south-east tile planned 60.1% against its limit of 60%.
+# The outline grows in steps of about half a point of utilization. The step
+# at 46.1% put the south-east tile at 60.1% against its limit of 60%, so
+# the step below it (45.5% by the specification's measure) is taken.
 export FLOORPLAN_UTILIZATION = 45.8
 export FLOORPLAN_ASPECT = 1.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

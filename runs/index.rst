@@ -79,6 +79,26 @@ something are listed below the table.
      - not run
      - 0.66
      - as r04 plus the tree
+   * - r07
+     - speed script, adder cells, -noabc; commit 1ebd76c
+     - detailed placement, global route tried
+     - -0.77 (FIR s2), +0.01 after a trial setup repair
+     - -35.0
+     - not run
+     - 95 (met1 0.1, met2 0.05, met3 and met4 0)
+     - not run
+     - 0.56 synthesized
+     - 53,218 synthesized
+   * - r08
+     - r07 with the hand-built tree; commits f838ae4, 11a60d2
+     - clock tree, hold repair, global route, antenna repair started
+     - +0.16 after the tree (placement parasitics)
+     - 0.00
+     - +0.05 at ff after 28 buffers
+     - 540
+     - not run
+     - 0.71 after the tree
+     - 74,224 after the tree
 
 Records
 -------
@@ -88,3 +108,5 @@ Records
 - `r04-placement-and-congestion.rst <r04-placement-and-congestion.rst>`_: placement at the CI commit and where the overflow lies
 - `r05-stock-clock-tree.rst <r05-stock-clock-tree.rst>`_: a stock clock tree read by the clock and cross-ratio reports
 - `r06-designed-clock-tree.rst <r06-designed-clock-tree.rst>`_: the first cut of the designed tree and what it still misses
+- `r07-synthesis-for-routing.rst <r07-synthesis-for-routing.rst>`_: the synthesis script, the Booth FIR and the carry-save rotator that cut the netlist in half
+- `r08-tree-and-route.rst <r08-tree-and-route.rst>`_: the hand-built clock tree, hold repair with one corner, and the global route

@@ -103,3 +103,47 @@ rejection 84.1 and 86.0 dB, unchanged), and the mutant run kept its two
 survivors. The flow's synthesis settings are now ``ABC_AREA = 0``, the
 platform's adder map and ``SYNTH_ARGS = -flatten -noabc``. The synthesized
 netlist has 53,218 instances on 0.556 mm2 of cells.
+
+Placement
+---------
+
+``make place`` at commit 1ebd76c (8 threads) derived an outline of
+1822.98 x 1819.68 um with a notch of 607.66 x 606.56 um from 0.600 mm2 of
+cells after scan replacement (46.2% with taps, worst tile 59.2%).
+repair_design took 22 minutes, against 43 for r04. Placed timing at
+ss_100C_1v60 with ideal clocks::
+
+    func   wns max -0.77   tns max -34.98
+           worst slack clk_s: -0.770 ns   clk_h: 3.220 ns   clk_q: 5.683 ns
+
+Every failing endpoint is a register of the FIR's s2 tree (237 from
+``u_input.sample``, 68 from ``u_fdfir.history``, 10 from ``u_bank.tap_active``).
+The worst path spends 2.3 ns in a chain of clkbuf_1 and buf_1 cells that ABC
+built for the Booth selects' fanout, then 8.0 ns in six fa_1 cells. A trial
+``repair_timing -setup`` on the placed database brought the worst slack to
++0.01 ns by resizing alone, so the run went on to the clock tree.
+
+Global route of the placed database, with different layer adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment met1, met2, met3, met4
+     - Overflow (met1, met2, met3, met4)
+     - Usage
+   * - 0.2, 0.2, 0, 0
+     - 1,950 (371, 1,236, 144, 199)
+     - 54.7%
+   * - 0.3, 0.3, 0.1, 0
+     - 12,395 (2,915, 7,853, 693, 934)
+     - 63.9%
+   * - 0.1, 0.05, 0, 0
+     - 95 (13, 71, 4, 7)
+     - 47.5%
+
+Of the 1,950, 1,313 lay in cells of zero capacity at the edges of the SRAMs,
+where their side pins are reached, and most of the rest in the channels
+around the two middle SRAMs (lanes 1 and 4). The last setting was kept for
+the flow.
+
+Not run on this placement: mode shift placed timing, hold before the tree.

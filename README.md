@@ -12,58 +12,62 @@ AXI4-Lite slave holds the weights, step size and status. The block is one flat
 sky130hd level, `stendal_hrc`, implemented with OpenROAD-flow-scripts and the
 project's own Tcl hooks on an L-shaped outline.
 
-![Legalized global placement of stendal_hrc](doc/placed.png)
+![Placed block with its clock tree](doc/placed.png)
 
-Legalized global placement from `make ci` at commit fef476b: eight SRAMs in
-the tiles of their lanes, logic in the channels, the north-east notch empty.
+Detailed placement with the hand-built clock tree from run r08 (commit
+f838ae4): eight SRAMs in the tiles of their lanes, logic in the channels, the
+north-east notch empty.
 
-The block is **not signed off**. It is placed on its designed floorplan with
-placed setup timing met at ss in both modes, but its global route overflows,
-the first cut of the designed clock tree misses its insertion and skew
-targets, and no routing or full sign-off run exists yet.
+The block is **not signed off**. It is placed at ss with setup met after the
+clock tree, its tree meets the insertion and skew limits, and hold is met at
+ff, all on placement parasitics. Global route leaves 540 overflows, antenna
+repair was running, and detailed routing, GDS and the full sign-off run have
+not been done.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | worst slack 0.00 ns (clk_s +0.78, clk_h +3.21, clk_q +5.57) at placement, ideal clocks | r04, `make place placed-timing` at ccfa211 |
-| Setup at ss_100C_1v60, mode shift | closed | worst slack 0.00 ns (scan_clk +16.7) at placement, ideal clocks | r04 |
-| Hold at ff_n40C_1v95, both modes | closed | not measured (no clock tree) | none |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 5.12, 5.68, 5.76 ns at ss, first cut of the designed tree, no repair | r06 |
-| Skew within a domain and on cross-ratio paths | at most 0.6 ns | 1.63 to 2.15 ns within, 1.58 ns cross-ratio at ss (0.64 ns at ff) | r06 |
-| Starting utilization | 46% | 46.0% by the specification's measure | `make ci` at fef476b |
-| Per-tile density at the floorplan | at most 60% | 58.2% in the worst tile | `make ci` at fef476b |
+| Setup at ss_100C_1v60, mode func | closed | worst slack +0.16 ns after the tree and setup repair, placement parasitics | r08, `make hold` at f838ae4 |
+| Setup at ss_100C_1v60, mode shift | closed | not measured on this netlist (scan_clk +16.7 ns at r04) | r04 |
+| Hold at ff_n40C_1v95, mode func | closed | worst slack +0.05 ns after one-corner hold repair (28 buffers), placement parasitics | r08 |
+| Hold at ff_n40C_1v95, mode shift | closed | not measured on this netlist | none |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.47, 3.46, 3.45 ns at ss, placement parasitics | r08 |
+| Skew within a domain | at most 0.6 ns | 0.27, 0.26, 0.25 ns at ss and 0.15, 0.16, 0.13 ns at ff | r08 |
+| Skew on cross-ratio paths | at most 0.6 ns | every register endpoint within the limit at ss and ff; clock-gate enables up to 0.98 ns, listed and not judged | r08 |
+| Starting utilization | 46% | 45.5% by the specification's measure (the next outline step gives 46.1% and a tile over 60%) | `make ci` at 11a60d2 |
+| Per-tile density at the floorplan | at most 60% | 59.2% in the worst tile | `make ci` at 11a60d2 |
 | Static IR drop per rail | at most 2% | not measured | none |
-| Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | `make ci` at fef476b |
-| Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | `make ci` at fef476b |
-| Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | `make ci` at fef476b |
+| Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | `make ci` at 11a60d2 |
+| Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | `make ci` at 11a60d2 |
+| Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | `make ci` at 11a60d2 |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | 52,710, mostly routes pushed over the SRAMs | r04 |
-| Size | about 40,000 instances | 103,849 at the floorplan (taps excluded), 5,026 buffers added by repair | r04 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at fef476b |
+| Global route | no overflow | 540, left to the detailed router | r08 |
+| Size | about 40,000 instances | 53,218 synthesized, 74,224 after the tree | r07, r08 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at 11a60d2 |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | `signoff run --only coverage` at 8a55837 |
 
-Runs r01 to r06 are recorded in [runs/](runs/index.rst).
+Runs r01 to r08 are recorded in [runs/](runs/index.rst).
 
 ## Status
 
 Closed: the specification, interface and review table; the bit-true model;
 the full-size RTL; the self-checking bench with its mutant and coverage bars;
 the constraints for modes func and shift; the L-shaped floorplan with its
-empty notch, SRAM placement, pin order, power grid and scan chains; placed
-timing within the plan's gate of -0.65 ns in both modes.
+empty notch, SRAM placement, pin order, power grid and scan chains; a
+synthesis with half the cells of the first one (run r07); the hand-built
+clock tree within its insertion and skew limits, and setup and hold after it
+on placement parasitics (run r08).
 
-Open: the design does not route yet. met1 and met2 carry most of the demand
-in the channels between the SRAMs, whose obstructions cover met1 to met4, and
-the router pushes the excess over the SRAMs and the notch (run r04). The
-first cut of the designed clock tree (gates moved to their loads, one level
-of gates and ungated registers, mux locked at the pin) halves the stock
-tree's insertion but still misses 3.5 ns of insertion and 0.6 ns of skew
-(runs r05 and r06), and the repair after it finds 7,198 hold misses of up to
-3.0 ns that buffers do not cure. Routing, GDS, the full sign-off run and the
-hand-off views follow once global route is clean and the tree is balanced.
-The instance count is 2.6 times the planned 40,000, because the flow's area
-synthesis script maps to small gates and the datapath holds 40 multipliers.
+Open: the global route leaves 540 overflows, most at the SRAM edges, for the
+detailed router; antenna repair (about 1,400 violations before repair) was
+still running when this was written; detailed routing, GDS, the full
+`make signoff` run, the hand-off views on a routed database and RTL freeze
+follow. The clock report still misses the plan's segment budgets (the tree
+segment takes 2.6 ns against 1.9 because the balancing delay cells sit ahead
+of the gates), which is listed in `signoff/pending`. The FIR's s2 stage has
+only about 0.2 ns to spare at ss after the tree, before the 5% derate of
+sign-off.
 
 ## Building and testing
 
@@ -75,9 +79,13 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants`, the
 four-state reset check in Icarus, the flow through global placement with the
 constraint and floorplan checks, `signoff run --early` on the legalized
 placement, and a scan flush through the eight chains of that placement in
-Icarus. It takes about 16 minutes on 8 cores. `make place` runs the flow
-through detailed placement (about 55 minutes, most of it in repair_design),
-and `make placed-timing` reads the placed timing in both modes.
+Icarus. It takes about 16 minutes on 4 cores. `make place` runs the flow
+through detailed placement (about 40 minutes, half of it in repair_design),
+and `make placed-timing` reads the placed timing in both modes. `make hold`
+adds the clock tree and the one-corner hold repair, `make route`, `make
+finish` and `make views` continue to the hand-off views, and `make signoff`
+rebuilds everything from a clean build and runs the sign-off command and the
+project's own reports.
 
 Tools the project needs, all used where they are installed:
 

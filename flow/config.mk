@@ -80,7 +80,8 @@ export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
 # off instead, so every leaf gate keeps its name and its generated clock.
 export SKIP_GATE_CLONING = 1
 export HOLD_SLACK_MARGIN = 0.05
-# sign-off derates every path by 5%, which the flow does not
+# The constraints carry sign-off's derates already. The margin covers the
+# difference between placement estimates and routed parasitics.
 export SETUP_SLACK_MARGIN = 0.2
 
 # global route

@@ -115,11 +115,15 @@ HOLD_STAMP = $(RESULTS)/4_cts_hold.done
 hold: cts
 	$(MAKE) --no-print-directory $(HOLD_STAMP)
 
+# Mode func with scan_en free first, then mode shift on scan_clk, one
+# session each.
 $(HOLD_STAMP): $(RESULTS)/4_cts.odb
-	HOLD_ODB=$(RESULTS)/4_cts.odb HOLD_SDC=flow/flow.sdc HOLD_LIBS="$(FAST_LIBERTY) $(SRAM).lib" \
-	  HOLD_SLACK_MARGIN=0.05 PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) flow/hold_repair.tcl > $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log 2>&1 || \
-	  { tail -n 20 $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log; exit 1; }
+	for sdc in flow/flow.sdc constraints/shift.sdc; do \
+	  HOLD_ODB=$(RESULTS)/4_cts.odb HOLD_SDC=$$sdc HOLD_LIBS="$(FAST_LIBERTY) $(SRAM).lib" \
+	    HOLD_SLACK_MARGIN=0.05 PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/hold_repair.tcl >> $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log; exit 1; }; \
+	done
 	touch $@
 
 route: hold

@@ -82,7 +82,7 @@ model-test:
 	python3 model/test_hrc_model.py
 
 function:
-	signoff run signoff/stendal_hrc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/stendal_hrc.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 reset-x:
 	tests/reset_x/run.sh

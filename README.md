@@ -75,11 +75,11 @@ The test command is
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants`, the
-four-state reset check in Icarus, the flow through global placement with the
-constraint and floorplan checks, `signoff run --early` on the legalized
-placement, and a scan flush through the eight chains of that placement in
-Icarus. It takes about 16 minutes on 4 cores. `make place` runs the flow
+It runs the model's tests, `signoff run --only
+lock,design,bench,mutants,coverage`, the four-state reset check in Icarus,
+the flow through global placement with the constraint and floorplan checks,
+`signoff run --early` on the legalized placement, and a scan flush through
+the eight chains of that placement in Icarus. It takes about 16 minutes on 4 cores. `make place` runs the flow
 through detailed placement (about 40 minutes, half of it in repair_design),
 and `make placed-timing` reads the placed timing in both modes. `make hold`
 adds the clock tree and the one-corner hold repair, `make route`, `make

@@ -6,7 +6,9 @@ The plan was reviewed before design work from the requirements and the plan
 alone. Each finding below was shown with a concrete failing case and led to a
 change in the plan or the specification. Findings R1 to R11 come from the
 first review and S1 to S4 from a second review of the plan. Bench runs are
-named by their plusargs.
+named by their plusargs. Findings T1 and T2 come from a review of the clock
+tree as built, against the requirements and the plan, and their fixes are
+proposed but not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +152,32 @@ named by their plusargs.
      - Ownership changes only between complete estimator updates, shown in
        STATUS.TAP_OWNER, with SLVERR for software tap writes until then.
      - test=swaps (AUTO cleared during a read), test=axi
-
-The first review found the half-band stopband, the latency count, the edges
-of the generated clocks and the SRAM pulse width, the pin counts per edge,
-the port budgets, the swap strobe delay and the static drop sound.
+   * - T1
+     - A leaf gate copy or ungated buffer may drive 24 registers within
+       150 um. At tt_025C_1v80 that is 43 to 59 fF of clock pins before any
+       wire, and sdlclkp_4 and clkbuf_4 reach 150 ps of output slew at about
+       47 fF. The worst leaf of run r08 (0.76 ns of gate and load at ss)
+       drives 0.08 to 0.13 pF, or 0.23 to 0.39 ns of slew at tt, against
+       sign-off's 150 ps for clock pins at the typical corner.
+     - High
+     - Leaf groups cut to 8 registers within 40 um, about 36 fF with wire.
+       The worst clock pin slew at tt on the r09 tree is 0.126 ns with
+       placement parasitics, and the gate and load segment fell to 0.48 ns
+       at ss.
+     - Sign-off clocks check (clock pin slew at the typical corner)
+   * - T2
+     - The tree met insertion at ss with 0.03 ns to spare (3.47 ns, run
+       r08) on placement estimates at nominal wire RC. Sign-off extracts the
+       slow corner with maximum RC, about 11% above nominal. On the branch
+       whose trunk buffer drives about 1950 um (0.43 pF) that adds about
+       0.16 ns, so insertion reaches about 3.63 ns. Only the pin and mux are
+       common to all tiles, so the worst cross-ratio difference rises from
+       0.53 to about 0.59 ns, and the far-end slew of that trunk from 0.66 to
+       0.73 ns against the 0.75 ns limit.
+     - High
+     - The smaller leaf groups of T1 took insertion to 3.27 ns at ss on
+       placement parasitics (run r09), which leaves 0.23 ns for the extracted
+       wires. Clock nets are not yet held to met3 and met4 by a rule of
+       their own.
+     - Clock report and cross-ratio report at ss and ff on the sign-off
+       parasitics

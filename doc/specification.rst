@@ -957,12 +957,14 @@ The clock tree is built by the flow's own script, not by the tree builder.
 Beside the mux, one trunk buffer for each tile drives a single wire to that
 tile. Each tile has two region buffers, and each region buffer drives cluster
 buffers that serve at most 16 leaf drivers within 200 um. Every leaf gate is
-cloned until each copy drives at most 24 registers within 150 um, and sits at
-their centre. A clone keeps the clock suffix of its original
+cloned until each copy drives at most 8 registers within 40 um, and sits at
+their centre. That keeps the load of a copy near 36 fF, under the 47 fF at
+which sdlclkp_4 reaches the 150 ps clock pin slew that sign-off allows at the
+typical corner. A clone keeps the clock suffix of its original
 (``u_gate_line_3_h`` beside ``u_gate_line_h``), so the constraints find it.
 Registers behind no gate get a clock buffer in the place of a gate. Delay
 cells at the leaf drivers' clock inputs then bring every register's arrival
-to within about 0.25 ns of the latest at ss. The first cut, a trunk to about
+to within about 0.35 ns of the latest at ss. The first cut, a trunk to about
 (0.46 W, 0.46 H) with the tree builder below it, missed insertion by up to
 2.3 ns, because one level of the builder's tree drove long wires at fanout 13
 and several gates drove registers spread over 600 to 1200 um.

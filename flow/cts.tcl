@@ -93,8 +93,11 @@ replace_cell [$mux getName] sky130_fd_sc_hd__mux2_8
 $mux setPlacementStatus LOCKED
 
 # leaf clock gates
-# Every gate is cloned until each copy drives at most 24 registers within
-# 150 um, and each copy sits at the centre of its own registers. A copy
+# Every gate is cloned until each copy drives at most 8 registers within
+# 40 um, and each copy sits at the centre of its own registers. Sign-off
+# holds clock pins to 150 ps of slew at the typical corner, which
+# sdlclkp_4 reaches at about 47 fF, and 8 reset flops with their wire come
+# to about 36 fF. A copy
 # keeps the clock suffix of its original (u_gate_line_3_h for
 # u_gate_line_h), so that the constraints find it as they find the
 # original.
@@ -106,7 +109,7 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
         if {![$iterm isInputSignal]} continue
         sink_item $iterm
     }]
-    set groups [split_groups $loads 24 150]
+    set groups [split_groups $loads 8 40]
     place_at $inst [centre_of [lindex $groups 0]]
 
     if {![regexp {^(.*)_([shq])(\\?\.u_icg)$} [$inst getName] whole stem suffix tail]} {
@@ -124,15 +127,16 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
 }
 
 # ungated registers
-# Registers behind no gate get a buffer in the place of one, so that
-# their clock arrives with the gated registers'.
+# Registers behind no gate get a buffer in the place of one, in groups as
+# small as the gates', so that their clock arrives with the gated
+# registers'.
 set ungated [lmap iterm [$root_net getITerms] {
     set cell [[[$iterm getInst] getMaster] getName]
     if {![$iterm isInputSignal] || [string match sky130_fd_sc_hd__sdlclkp* $cell]} continue
     sink_item $iterm
 }]
 set count 0
-foreach group [split_groups $ungated 24 150] {
+foreach group [split_groups $ungated 8 40] {
     incr count
     set buffer [add_driver sky130_fd_sc_hd__clkbuf_4 u_clock_ungated_$count clock_ungated_$count [centre_of $group] \
         [lmap item $group {lindex $item 2}]]

@@ -90,9 +90,9 @@ export SETUP_SLACK_MARGIN = 0.2
 export MIN_ROUTING_LAYER = met1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# The last few hundred overflows, most of them at SRAM pin edges, are left to
-# the detailed router (run r08).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# What overflow is left after the rip-up rounds goes to the detailed router
+# (runs r08 and r09).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
 # Timing after global route is repaired by the ECO stage, one corner a
 # session, for the reason given at the clock tree.

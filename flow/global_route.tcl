@@ -1,7 +1,11 @@
 # layer adjustments
 # They are set here and not in FASTROUTE_TCL, because the global placer
 # reads the floorplan's adjustments as well and inflates cells by them.
-foreach {layer adjustment} {met1 0.1 met2 0.05 met3 0.0 met4 0.0} {
+# Every signal crosses the channels between the SRAMs, and with 0.1 on met1
+# and 0.05 on met2 they overflowed, so that 164 nets were routed straight
+# over the SRAMs and the notch (3,519 overflows). With no adjustment 387
+# were left (run r09).
+foreach {layer adjustment} {met1 0.0 met2 0.0 met3 0.0 met4 0.0} {
   set name GRT_ADJUST_[string toupper $layer]
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     set adjustment $::env($name)

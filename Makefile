@@ -22,6 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SDC_FILE=$(INPUTS)/flow/flow.sdc
 RESULTS = $(BUILD)/results/sky130hd/stendal_hrc/base
 SRAM = $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8
+FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 SLOW_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 .PHONY: inputs synth floorplan place cts ci-flow ci-check floorplan-check placed-timing clean
@@ -108,7 +109,7 @@ power-sources:
 cts: place
 	$(ORFS) cts
 
-.PHONY: route finish views write-views signoff signoff-run signoff-reports hold
+.PHONY: route eco finish views write-views signoff signoff-run signoff-reports hold
 # hold at the fast corner, in a session without the slow corner
 FAST_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 HOLD_STAMP = $(RESULTS)/4_cts_hold.done
@@ -129,9 +130,31 @@ $(HOLD_STAMP): $(RESULTS)/4_cts.odb
 route: hold
 	$(ORFS) route
 
+# post-route repair on extracted parasitics
+# Setup at ss, then hold at ff in mode func and in mode shift, each in a
+# session with one corner and one mode, because several loaded together
+# mix their clock latencies. A session that finds nothing to repair leaves
+# the database as it was.
+ECO_STAMP = $(RESULTS)/5_4_eco.done
+ECO_STEPS = ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.03 ff:constraints/shift.sdc:0.03
+eco: route
+	$(MAKE) --no-print-directory $(ECO_STAMP)
+
+$(ECO_STAMP): $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.pre_eco.odb
+	for step in $(ECO_STEPS); do \
+	  corner=$${step%%:*}; rest=$${step#*:}; \
+	  ECO_ODB=$(RESULTS)/5_route.odb ECO_CORNER=$$corner ECO_SDC=$${rest%%:*} ECO_MARGIN=$${rest#*:} \
+	    ECO_SRAM_LIB=$(SRAM).lib FILL_CELLS="$(FILL_CELLS)" PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/eco.tcl >> $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log; exit 1; }; \
+	done
+	grep "^eco:" $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log
+	touch $@
+
 # Sign-off times the layout again on extracted parasitics, so the final
 # report skips its own timing.
-finish: route
+finish: eco
 	$(ORFS) SKIP_REPORT_METRICS=1 finish
 
 # hand-off views

@@ -107,8 +107,9 @@ Antenna repair
     [WARNING GRT-0243] Unable to repair antennas on net with diodes.
     [INFO GRT-0015] Inserted 4486 diodes.
 
-Each round reroutes incrementally, and the second round had not ended after
-about 35 minutes when this record was written.
+Each round reroutes incrementally, and the second round had not ended when
+this record was written. Its duration was not measured, and the machine that
+held the run was replaced before it ended.
 
 Not run: detailed routing, GDS, extraction, the full sign-off run and the
 hand-off views on this database; timing in mode shift and at ff for setup;

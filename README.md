@@ -79,13 +79,17 @@ It runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage`, the four-state reset check in Icarus,
 the flow through global placement with the constraint and floorplan checks,
 `signoff run --early` on the legalized placement, and a scan flush through
-the eight chains of that placement in Icarus. It takes about 16 minutes on 4 cores. `make place` runs the flow
-through detailed placement (about 40 minutes, half of it in repair_design),
-and `make placed-timing` reads the placed timing in both modes. `make hold`
-adds the clock tree and the one-corner hold repair, `make route`, `make
-finish` and `make views` continue to the hand-off views, and `make signoff`
-rebuilds everything from a clean build and runs the sign-off command and the
-project's own reports.
+the eight chains of that placement in Icarus. It takes about 15 minutes on 4
+cores.
+
+`make place` runs the flow through detailed placement (about 50 minutes on 8
+cores, most of it in repair_design), and `make placed-timing` reads the placed
+timing in both modes. `make hold` adds the clock tree and the one-corner hold
+repair, and `make route`, `make eco`, `make finish` and `make views` continue
+to the hand-off views. The ECO stage repairs setup at ss and hold at ff on
+extracted parasitics, one corner and mode a session, and leaves the database
+as it is where nothing misses. `make signoff` rebuilds everything from a clean
+build and runs the sign-off command and the project's own reports.
 
 Tools the project needs, all used where they are installed:
 

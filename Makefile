@@ -101,6 +101,13 @@ picture:
 	  $(OPENROAD) flow/layout_picture.tcl
 	convert $(BUILD)/placed_full.png -resize 600x600 -colors 32 doc/placed.png
 
+# the same of the finished block, with its signal wires
+.PHONY: routed-picture
+routed-picture:
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/layout_picture.tcl
+	convert $(BUILD)/routed_full.png -resize 600x600 -colors 64 doc/routed.png
+
 # feed points for the drop analysis, from the placed grid
 .PHONY: power-sources
 power-sources:

@@ -99,6 +99,16 @@ something are listed below the table.
      - not run
      - 0.71 after the tree
      - 74,224 after the tree
+   * - r09
+     - r07's, frozen; leaf groups of 8, no global-route adjustment; commits 43d5528 to ee4f42c
+     - detailed route stopped after two iterations, GDS, whole sign-off run
+     - +0.05 after the tree (placement parasitics); -3.54 at sign-off on the unfinished routing
+     - -453.4 at sign-off
+     - -0.35 at ff at sign-off (97 endpoints); +0.05 after hold repair
+     - 390 (3,651 with the r08 adjustments)
+     - 114,120 after two iterations
+     - 0.77 before fill
+     - 61,755 logic, 6,700 diodes, 16,520 taps
 
 Records
 -------
@@ -110,3 +120,4 @@ Records
 - `r06-designed-clock-tree.rst <r06-designed-clock-tree.rst>`_: the first cut of the designed tree and what it still misses
 - `r07-synthesis-for-routing.rst <r07-synthesis-for-routing.rst>`_: the synthesis script, the Booth FIR and the carry-save rotator that cut the netlist in half
 - `r08-tree-and-route.rst <r08-tree-and-route.rst>`_: the hand-built clock tree, hold repair with one corner, and the global route
+- `r09-leaf-groups-and-route.rst <r09-leaf-groups-and-route.rst>`_: leaf groups for clock pin slew, the global route without adjustments, the first detailed route, GDS and sign-off run, and RTL freeze

@@ -12,62 +12,85 @@ AXI4-Lite slave holds the weights, step size and status. The block is one flat
 sky130hd level, `stendal_hrc`, implemented with OpenROAD-flow-scripts and the
 project's own Tcl hooks on an L-shaped outline.
 
-![Placed block with its clock tree](doc/placed.png)
+![Routed block](doc/routed.png)
 
-Detailed placement with the hand-built clock tree from run r08 (commit
-f838ae4): eight SRAMs in the tiles of their lanes, logic in the channels, the
-north-east notch empty.
+The routed block of run r09 (commit ee4f42c, detailed routing stopped after
+two iterations): eight SRAMs in the tiles of their lanes, logic and wiring in
+the channels between them, the north-east notch empty. The two vertical
+channels carry more wire than met2 and met4 hold there.
 
-The block is **not signed off**. It is placed at ss with setup met after the
-clock tree, its tree meets the insertion and skew limits, and hold is met at
-ff, all on placement parasitics. Global route leaves 540 overflows, antenna
-repair was running, and detailed routing, GDS and the full sign-off run have
-not been done.
+The block is **not signed off**. The first complete `signoff run` on a routed
+database (run r09) ended SIGNOFF FAIL. The logic, function and placement
+checks pass. The layout fails on routing, because detailed routing was cut
+short with 114,120 violations left, and every timing and electrical figure
+of that run rests on that unfinished routing.
 
 ## Targets and results
 
+Figures from the sign-off run of r09 are on the unfinished routing and on
+extracted parasitics; figures through the SRAMs rest on their typical-only
+Liberty and are estimates.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | worst slack +0.16 ns after the tree and setup repair, placement parasitics | r08, `make hold` at f838ae4 |
-| Setup at ss_100C_1v60, mode shift | closed | not measured on this netlist (scan_clk +16.7 ns at r04) | r04 |
-| Hold at ff_n40C_1v95, mode func | closed | worst slack +0.05 ns after one-corner hold repair (28 buffers), placement parasitics | r08 |
-| Hold at ff_n40C_1v95, mode shift | closed | not measured on this netlist | none |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.47, 3.46, 3.45 ns at ss, placement parasitics | r08 |
-| Skew within a domain | at most 0.6 ns | 0.27, 0.26, 0.25 ns at ss and 0.15, 0.16, 0.13 ns at ff | r08 |
-| Skew on cross-ratio paths | at most 0.6 ns | every register endpoint within the limit at ss and ff; clock-gate enables up to 0.98 ns, listed and not judged | r08 |
-| Starting utilization | 46% | 45.5% by the specification's measure (the next outline step gives 46.1% and a tile over 60%) | `make ci` at 11a60d2 |
-| Per-tile density at the floorplan | at most 60% | 59.2% in the worst tile | `make ci` at 11a60d2 |
-| Static IR drop per rail | at most 2% | not measured | none |
-| Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | `make ci` at 11a60d2 |
-| Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | `make ci` at 11a60d2 |
-| Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | `make ci` at 11a60d2 |
+| Setup at ss_100C_1v60, mode func | closed | -3.54 ns, 517 endpoints, the worst in the FIR's s2 stage; +0.05 ns after the tree on placement parasitics | r09 sign-off run |
+| Setup at ss_100C_1v60, mode shift | closed | met | r09 sign-off run |
+| Hold at ff_n40C_1v95, mode func | closed | -0.35 ns, 97 endpoints (tap shadow to active copies) | r09 sign-off run |
+| Hold at ff_n40C_1v95, mode shift | closed | -0.35 ns, 98 endpoints | r09 sign-off run |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.27, 3.23, 3.22 ns at ss on placement parasitics; 4.99, 5.03, 4.95 ns on the sign-off parasitics of the unfinished routing | r09 |
+| Skew within a domain | at most 0.6 ns | 0.35, 0.30, 0.30 ns at ss on placement parasitics; 2.0, 2.0, 1.9 ns at ss and 0.68, 0.68, 0.65 ns at ff on the sign-off parasitics | r09 |
+| Skew on cross-ratio paths | at most 0.6 ns | 345 of 1,574 endpoints over at ss (worst 1.87 ns) and 34 at ff (worst 0.65 ns), sign-off parasitics; all within the limit after the tree on placement parasitics | r09 |
+| Starting utilization | 46% | 45.5% by the specification's measure (the next outline step gives 46.1% and a tile over 60%) | `make floorplan-check`, r09 |
+| Per-tile density at the floorplan | at most 60% | 59.2% in the worst tile | `make floorplan-check`, r09 |
+| Static IR drop per rail | at most 2% | 0.20% on VDD (3.7 mV) and 0.18% on VSS, an estimate (SRAM power from its Liberty) | r09, `signoff run --only ir` |
+| Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
+| Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
+| Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | 540, left to the detailed router | r08 |
-| Size | about 40,000 instances | 53,218 synthesized, 74,224 after the tree | r07, r08 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make ci` at 11a60d2 |
-| RTL coverage (lines, branches) | 90%, 90% | 100%, 100% | `signoff run --only coverage` at 8a55837 |
+| Global route | no overflow | 390, left to the detailed router | r09 |
+| Detailed route | no violation | 114,120 after two iterations | r09 |
+| Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
+| RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r08 are recorded in [runs/](runs/index.rst).
+Runs r01 to r09 are recorded in [runs/](runs/index.rst), and the sign-off
+figures in `runs/signoff.csv`.
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit 1ebd76c, from run r09 on. A later
+change to `rtl/` needs a reason from a report, a review finding or a failing
+test, named in its commit. The outline that goes with it:
+
+| Figure | Value |
+|---|---|
+| Bounding box (W x H) | 1825.74 x 1827.84 um |
+| North-east notch | 608.58 x 609.28 um |
+| Die area | 2.966 mm2 for the L, 3.337 mm2 for the bounding box as sign-off reports it |
+| Core area (the L less a 10 um margin) | 2.890 mm2 |
+| SRAM area | 1.526 mm2 |
+| Starting utilization (cells over the core less the SRAMs) | 45.5% against 46%, see above |
 
 ## Status
 
 Closed: the specification, interface and review table; the bit-true model;
-the full-size RTL; the self-checking bench with its mutant and coverage bars;
-the constraints for modes func and shift; the L-shaped floorplan with its
-empty notch, SRAM placement, pin order, power grid and scan chains; a
-synthesis with half the cells of the first one (run r07); the hand-built
-clock tree within its insertion and skew limits, and setup and hold after it
-on placement parasitics (run r08).
+the full-size RTL, now frozen; the self-checking bench with its mutant and
+coverage bars, and coverage in CI; the constraints for modes func and shift;
+the L-shaped floorplan with its empty notch, SRAM placement, pin order,
+power grid and scan chains; the hand-built clock tree; a first pass through
+global and detailed routing, GDS, the hand-off views and the whole sign-off
+run (r09).
 
-Open: the global route leaves 540 overflows, most at the SRAM edges, for the
-detailed router; antenna repair (about 1,400 violations before repair) was
-still running when this was written; detailed routing, GDS, the full
-`make signoff` run, the hand-off views on a routed database and RTL freeze
-follow. The clock report still misses the plan's segment budgets (the tree
-segment takes 2.6 ns against 1.9 because the balancing delay cells sit ahead
-of the gates), which is listed in `signoff/pending`. The FIR's s2 stage has
-only about 0.2 ns to spare at ss after the tree, before the 5% derate of
-sign-off.
+Open, each with its figure in `signoff/pending`: the layout has not routed.
+Detailed routing left 114,120 violations after two iterations, almost all
+shorts and spacing on met1 and met2 in the channels, and global route
+leaves 390 overflows even with every track counted as free. Timing,
+slew, antenna and port-skew misses of the r09 sign-off run follow from that
+routing, and are to be read again on a routed layout. The post-route ECO
+stage (`flow/eco.tcl`) has run only up to its detailed route, on a copy of
+the global-route database. On placement parasitics the clock tree meets
+insertion and skew and misses only the plan's segment budgets. Starting
+utilization is 45.5% against 46%.
 
 ## Building and testing
 
@@ -98,7 +121,7 @@ Tools the project needs, all used where they are installed:
 - Yosys with its built-in slang front end, Verilator, Icarus Verilog
 - Python 3 with NumPy
 - the sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros (`PDK_ROOT`, default /opt/pdk)
-- ImageMagick `convert`, for `make picture` only
+- ImageMagick `convert`, for `make picture` and `make routed-picture` only
 
 `build/` holds every generated file and is never committed.
 

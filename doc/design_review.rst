@@ -177,7 +177,9 @@ proposed but not yet made.
      - High
      - The smaller leaf groups of T1 took insertion to 3.27 ns at ss on
        placement parasitics (run r09), which leaves 0.23 ns for the extracted
-       wires. Clock nets are not yet held to met3 and met4 by a rule of
-       their own.
+       wires. The global router already keeps clock nets on met3 and met4,
+       the platform's clock layers. On the unfinished routing of r09 the
+       extracted insertion is about 5 ns, which says nothing yet about a
+       routed tree.
      - Clock report and cross-ratio report at ss and ff on the sign-off
        parasitics

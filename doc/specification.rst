@@ -974,10 +974,14 @@ Power
 
 The grid uses met1 rails, vertical met4 straps and horizontal met5 straps. The
 SRAM rings are joined from met4 and met5, and signals use met1 to met4. The
-met1 rails are 0.48 um wide, and the met4 and met5 straps 1.6 um wide at a
-pitch of about 27.2 um for each net. The met5 straps are the block's supply
-pins, and the estimate below assumes that the chip's grid joins them only at
-the outline.
+met1 rails are 0.48 um wide and the straps 1.6 um wide. The met5 straps have
+a pitch of 27.2 um for each net, and the met4 straps a pitch of 162.84 um, so
+that a met4 strap of one net or the other stands every 81.42 um. Every met4
+strap drops a stack of vias onto each rail it crosses, and at the stock met4
+pitch of 27.14 um those stacks took enough met2 and met3 tracks to overflow
+the channels between the SRAMs. The met5 straps are the block's supply pins,
+and the estimate below assumes that the chip's grid joins them only at the
+outline.
 
 The static IR drop must not exceed 2% on each rail. At the ss supply of
 1.60 V this is 32 mV on VDD and 32 mV on VSS. Sign-off analyses the drop at
@@ -989,8 +993,9 @@ block draws 82 mW, or 51 mA at 1.60 V, about 17 nA per um2 of core. A met5
 strap (0.0285 ohm per square, so 0.0178 ohm per um) then collects 0.46 uA per
 um of length from its 27.2 um band. Fed at both ends over the core width of
 1843 um, its drop peaks at i r L^2 / 8 = 3.5 mV in the middle, and fed from
-one end only at 14 mV. The met4 straps and met1 rails between straps add well
-under 1 mV. The SRAM rings each take 2.5 mA from the roughly 14 met5 straps
+one end only at 14 mV. A met1 rail (0.26 ohm per um) carries about 46 nA per
+um of row, so over the 162.84 um between two straps of its net it adds
+i r L^2 / 8, about 0.04 mV. The met4 straps add well under 1 mV. The SRAM rings each take 2.5 mA from the roughly 14 met5 straps
 that cross them. The drop within the block is counted from its met5 pins, and
 the drop of the chip grid up to them belongs to the chip's share of the
 budget.

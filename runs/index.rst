@@ -109,6 +109,16 @@ something are listed below the table.
      - 114,120 after two iterations
      - 0.77 before fill
      - 61,755 logic, 6,700 diodes, 16,520 taps
+   * - r10
+     - r09's, frozen; trials in scratch sessions, then met4 straps at 162.84 um
+     - global-route trials from r09's placement (no repair, no tree)
+     - not read
+     - not read
+     - not read
+     - 10,679 with met1 0.45, met2 0.35, met3 and met4 0.1 (18,980 with the stock met4 pitch)
+     - not run
+     - 0.62 placed, before repair
+     - 53,210 synthesized
 
 Records
 -------
@@ -121,3 +131,4 @@ Records
 - `r07-synthesis-for-routing.rst <r07-synthesis-for-routing.rst>`_: the synthesis script, the Booth FIR and the carry-save rotator that cut the netlist in half
 - `r08-tree-and-route.rst <r08-tree-and-route.rst>`_: the hand-built clock tree, hold repair with one corner, and the global route
 - `r09-leaf-groups-and-route.rst <r09-leaf-groups-and-route.rst>`_: leaf groups for clock pin slew, the global route without adjustments, the first detailed route, GDS and sign-off run, and RTL freeze
+- `r10-channel-demand-and-grid.rst <r10-channel-demand-and-grid.rst>`_: what crosses the channels between the SRAMs, placement and floorplan trials at global route, and the sparser met4 grid

@@ -183,3 +183,29 @@ proposed but not yet made.
        routed tree.
      - Clock report and cross-ratio report at ss and ff on the sign-off
        parasitics
+   * - T3
+     - At the 38% outline the trunk from the root to tile (0,0) runs about
+       2,170 um on one clkbuf_16. On r10's tree its far-end slew read
+       0.715 ns at ss on placement parasitics, so the longer trunk and
+       extracted RC take it to about 0.80 to 0.87 ns against the 0.75 ns
+       limit. Insertion (3.27 ns on r09) gains about 0.05 to 0.08 ns and
+       sits at the 3.5 ns limit once extracted.
+     - High
+     - Open. A repeater at mid-trunk for trunks over about 1.5 mm, with the
+       tree balanced again, is the planned fix.
+     - Clock report and sign-off electrical check on run r11
+   * - T4
+     - The drop analysis is fed at the met5 straps' ends, and those move
+       with the outline. A feed file from the 45.5% outline left seven met5
+       straps of the 38% outline without a feed point.
+     - Medium
+     - ``signoff/power_sources.toml`` regenerated from r11's placement. The
+       target is still run by hand.
+     - Sign-off ir on run r11
+   * - T5
+     - The utilization target of 46% is missed at 37.9%, and only 42% and
+       37.9% were tried between, each on one placement.
+     - Low
+     - Listed in ``signoff/pending``. A trial near 40% on two placements
+       would show whether a smaller miss routes.
+     - Floorplan check and global route of run r11

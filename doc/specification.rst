@@ -854,24 +854,26 @@ The outline is an L, a bounding box W x H less a north-east notch of W/3 x H/3
 that holds the synthesizer's loop filter beside the PLL. The notch has no rows,
 no placement and no routing on any layer, and the hand-off LEF marks it.
 
-W and H follow from a starting utilization of 46%, defined as standard-cell
-area at the floorplan (scan cells and taps included) over the L-shaped core
-area less the SRAM footprints. One SRAM is 479.78 x 397.5 um, or 0.1907 mm2,
-and eight take 1.526 mm2. The floorplan of the full design holds 0.600 mm2
-of cells after the 7,081 scan flops have replaced the plain flops. Taps take
-0.46 um in every 28 um of row, or 1.6% of the free area, so the cells need
-about 0.600 / (0.46 - 0.016) = 1.351 mm2 and the L-shaped core
-1.351 + 1.526 = 2.877 mm2. The L is 8/9 of its bounding box, and the core
-sits 10.12 um inside the outline on the sides and 10.88 um at the top and
-bottom (22 sites and 4 rows). The floorplan script widens a square outline in
-steps of three sites until the core is large enough and rounds its thirds to
-whole sites and rows. Because of that rounding the planned utilization moves
-in steps of about half a point. At a setting of 46% the outline is
-1822.98 x 1819.68 um and the south-east tile plans 60.1%, over the limit
-below, so the flow sets 45.8%. That gives an outline of 1825.74 x 1827.84 um
-with a notch of 608.58 x 609.28 um, an L-shaped core of 2.890 mm2 and a
-planned utilization of 45.6% with taps (45.5% in the floorplan check). The
-script repeats this from the cell area of each synthesis.
+The requirements ask for a starting utilization of 46%, defined as
+standard-cell area at the floorplan (scan cells and taps included) over the
+L-shaped core area less the SRAM footprints. One SRAM is 479.78 x 397.5 um,
+or 0.1907 mm2, and eight take 1.526 mm2. The floorplan of the full design
+holds 0.600 mm2 of cells after the 7,081 scan flops have replaced the plain
+flops. Taps take 0.46 um in every 28 um of row, or 1.6% of the free area. The
+L is 8/9 of its bounding box, and the core sits 10.12 um inside the outline
+on the sides and 10.88 um at the top and bottom (22 sites and 4 rows). The
+floorplan script widens a square outline in steps of three sites until the
+core is large enough and rounds its thirds to whole sites and rows.
+
+At 46% the channels between the SRAMs cannot carry the block's wiring. The
+outline of 1825.74 x 1827.84 um (45.5% in the floorplan check) left 114,120
+detailed-route violations, and with realistic layer adjustments its global
+route overflowed by 10,679 before any repair or clock tree. At 42% the same
+trial left 2,293 overflows and at 37.9% three. The flow therefore sets 38%:
+an outline of 1914.06 x 1917.60 um with a notch of 638.02 x 639.20 um, an
+L-shaped core of 3.183 mm2 and a planned utilization of 37.9% with taps. The
+miss against 46% is listed with the sign-off results. The script repeats
+this from the cell area of each synthesis.
 
 Tiles
 -----
@@ -993,9 +995,9 @@ block draws 82 mW, or 51 mA at 1.60 V, about 17 nA per um2 of core. A met5
 strap (0.0285 ohm per square, so 0.0178 ohm per um) then collects 0.46 uA per
 um of length from its 27.2 um band. Fed at both ends over the core width of
 1843 um, its drop peaks at i r L^2 / 8 = 3.5 mV in the middle, and fed from
-one end only at 14 mV. A met1 rail (0.26 ohm per um) carries about 46 nA per
-um of row, so over the 162.84 um between two straps of its net it adds
-i r L^2 / 8, about 0.04 mV. The met4 straps add well under 1 mV. The SRAM rings each take 2.5 mA from the roughly 14 met5 straps
+one end only at 14 mV. A met1 rail (0.26 ohm per um) serves the rows on both
+sides, about 92 nA per um, so over the 162.84 um between two straps of its
+net it adds i r L^2 / 8, about 0.08 mV. The met4 straps add well under 1 mV. The SRAM rings each take 2.5 mA from the roughly 14 met5 straps
 that cross them. The drop within the block is counted from its met5 pins, and
 the drop of the chip grid up to them belongs to the chip's share of the
 budget.

@@ -31,10 +31,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 13033
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # floorplan
-# The outline grows in steps of about half a point of utilization. The step
-# at 46.1% put the south-east tile at 60.1% against its limit of 60%, so
-# the step below it (45.5% by the specification's measure) is taken.
-export FLOORPLAN_UTILIZATION = 45.8
+# At 45.5% by the specification's measure the channels between the SRAMs
+# could not carry the wiring (runs r08 to r10). Global route trials with
+# realistic layer adjustments left 10,679 overflows at 45.5%, 2,293 at 42%
+# and 3 at 37.9%, so the outline is sized for 38%.
+export FLOORPLAN_UTILIZATION = 38
 export FLOORPLAN_ASPECT = 1.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.cfg

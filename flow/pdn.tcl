@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each met4 strap drops a via stack onto every rail it crosses, and those
 # stacks take met2 and met3 tracks in the channels between the SRAMs. At the
 # stock pitch of 27.14 um the channels overflowed, so the met4 straps are six
-# times as far apart. The drop stays near 0.3% (run r10).
+# times as far apart. The drop read 0.33% on r09's layout (run r10).
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 162.84 -offset 13.57

@@ -110,13 +110,13 @@ something are listed below the table.
      - 0.77 before fill
      - 61,755 logic, 6,700 diodes, 16,520 taps
    * - r10
-     - r09's, frozen; trials in scratch sessions, then met4 straps at 162.84 um
-     - global-route trials from r09's placement (no repair, no tree)
-     - not read
-     - not read
-     - not read
-     - 10,679 with met1 0.45, met2 0.35, met3 and met4 0.1 (18,980 with the stock met4 pitch)
-     - not run
+     - r09's, frozen; met4 straps at 162.84 um; commit 6ad65b3
+     - global-route trials from r09's placement, then the flow to detailed route, stopped in its first iteration
+     - +0.11 after the tree (placement parasitics)
+     - 0.00
+     - +0.05 at ff after 15 (func) and 53 (shift) buffers
+     - trials 10,679 with met1 0.45, met2 0.35, met3 and met4 0.1 (18,980 with the stock met4 pitch); flow 182 with no adjustment
+     - 63,610 at 60% of the first iteration (r09: 75,732)
      - 0.62 placed, before repair
      - 53,210 synthesized
 

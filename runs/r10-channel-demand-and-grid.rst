@@ -141,14 +141,53 @@ pitch of 81.42 um took the overflow from 18,980 to 12,026 and 162.84 um to
 
 ``flow/pdn.tcl`` now uses 162.84 um.
 
-What is left
-------------
+The flow with the sparser grid
+------------------------------
 
-In p4, 158 nets still run over the SRAMs, where no layer has capacity, and
-with the routes through the notch they make 89% of the overflow. The
-channels themselves carry about 1,200. The routes over the SRAMs mark where the
-vertical channels have no room for another net, so the demand across the
-SRAM rows still has to fall before detailed routing can close. Neither a
-floorplan with the logic in one place (v2a) nor the lane-local muxes (r1)
-gave that here, and the placer cannot be held to the tiles with regions in
-this version of OpenROAD.
+``make place``, ``make hold`` and ``make route`` were run again at 45.5%
+with the new grid. After the tree, setup repair ended at +0.11 ns against
+its 0.2 ns margin, and hold repair added 15 buffers in mode func and 53 in
+mode shift. The flow's global route (no adjustment, 50 rounds) ended with
+182 overflows against r09's 390, on 7% more capacity::
+
+    met1    375027   197029   52.54%    17
+    met2    422752   224127   53.02%    67
+    met3    298634   131622   44.07%    77
+    met4    211521    56414   26.67%    21
+    Total  1307934   609192   46.58%   182
+
+Antenna repair inserted 8,021 diodes and 966 jumpers in its five rounds.
+The detailed route was stopped during its first iteration, when it reported
+63,610 violations at 60% of the die against r09's 75,732 at the same point.
+The grid helps, but not by the factor that a route to zero needs.
+
+Utilization
+-----------
+
+The same trial as p4 (routability-driven placement, met4 pitch 162.84 um)
+was run on larger outlines, each from a new floorplan of the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Utilization at the floorplan
+     - Outline (um)
+     - Overflow
+   * - 45.5% (r09's outline)
+     - 1825.74 x 1827.84
+     - 10,679
+   * - 42%
+     - 1864.38 x 1868.64
+     - 2,293
+   * - 37.9%
+     - 1914.06 x 1917.60
+     - 3
+
+Three outlines, three percent apart in width, span the whole range from a
+layout that cannot route to one that routes globally with room. A 100-round
+global route of p4's placement still left 6,631 overflows and 132 nets over
+the SRAMs or the notch, so more rip-up rounds do not close the gap at 45.5%.
+The requirements' 46% starting utilization is therefore given up for
+routability. ``flow/config.mk`` sets 38%, and the miss stands in
+``signoff/pending`` with its cause. Run r11 takes the block through the flow
+at that outline.

@@ -40,36 +40,38 @@ Liberty and are estimates.
 | Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.27, 3.23, 3.22 ns at ss on placement parasitics; 4.99, 5.03, 4.95 ns on the sign-off parasitics of the unfinished routing | r09 |
 | Skew within a domain | at most 0.6 ns | 0.35, 0.30, 0.30 ns at ss on placement parasitics; 2.0, 2.0, 1.9 ns at ss and 0.68, 0.68, 0.65 ns at ff on the sign-off parasitics | r09 |
 | Skew on cross-ratio paths | at most 0.6 ns | 345 of 1,574 endpoints over at ss (worst 1.87 ns) and 34 at ff (worst 0.65 ns), sign-off parasitics; all within the limit after the tree on placement parasitics | r09 |
-| Starting utilization | 46% | 45.5% by the specification's measure (the next outline step gives 46.1% and a tile over 60%) | `make floorplan-check`, r09 |
-| Per-tile density at the floorplan | at most 60% | 59.2% in the worst tile | `make floorplan-check`, r09 |
+| Starting utilization | 46% | 37.9% by the specification's measure; at 45.5% the layout did not route (r08 to r10), so the outline is sized for 38% | `make floorplan-check`, r11 |
+| Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check`, r11 |
 | Static IR drop per rail | at most 2% | 0.20% on VDD (3.7 mV) and 0.18% on VSS, an estimate (SRAM power from its Liberty) | r09, `signoff run --only ir` |
 | Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | 390, left to the detailed router | r09 |
+| Global route | no overflow | 390, left to the detailed router (r09); 182 with the sparser met4 grid (r10); 3 in a trial at 37.9% with realistic layer adjustments | r09, r10 |
 | Detailed route | no violation | 114,120 after two iterations | r09 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r09 are recorded in [runs/](runs/index.rst), and the sign-off
+Runs r01 to r10 are recorded in [runs/](runs/index.rst), and the sign-off
 figures in `runs/signoff.csv`.
 
 ## RTL freeze
 
 The RTL is frozen as it stands at commit 1ebd76c, from run r09 on. A later
 change to `rtl/` needs a reason from a report, a review finding or a failing
-test, named in its commit. The outline that goes with it:
+test, named in its commit. The outline was first frozen at 1825.74 x 1827.84 um
+(45.5%). Run r10 showed that the channels between the SRAMs cannot carry the
+wiring at that size, so the outline is now sized for 38%:
 
 | Figure | Value |
 |---|---|
-| Bounding box (W x H) | 1825.74 x 1827.84 um |
-| North-east notch | 608.58 x 609.28 um |
-| Die area | 2.966 mm2 for the L, 3.337 mm2 for the bounding box as sign-off reports it |
-| Core area (the L less a 10 um margin) | 2.890 mm2 |
+| Bounding box (W x H) | 1914.06 x 1917.60 um |
+| North-east notch | 638.02 x 639.20 um |
+| Die area | 3.263 mm2 for the L, 3.670 mm2 for the bounding box as sign-off reports it |
+| Core area (the L less a 10 um margin) | 3.183 mm2 |
 | SRAM area | 1.526 mm2 |
-| Starting utilization (cells over the core less the SRAMs) | 45.5% against 46%, see above |
+| Starting utilization (cells over the core less the SRAMs) | 37.9% against 46%, see above |
 
 ## Status
 
@@ -90,7 +92,10 @@ routing, and are to be read again on a routed layout. The post-route ECO
 stage (`flow/eco.tcl`) has run only up to its detailed route, on a copy of
 the global-route database. On placement parasitics the clock tree meets
 insertion and skew and misses only the plan's segment budgets. Starting
-utilization is 45.5% against 46%.
+utilization is 37.9% against 46%: run r10 read the channel demand, tried
+placements, floorplans, a sparser met4 grid and an RTL change at global route,
+and found that only a larger outline routes. Run r11 (38%) is placed and in
+the clock tree and route stages; its routed figures are not yet read.
 
 ## Building and testing
 

@@ -119,6 +119,16 @@ something are listed below the table.
      - 63,610 at 60% of the first iteration (r09: 75,732)
      - 0.62 placed, before repair
      - 53,210 synthesized
+   * - r11
+     - r10's with the outline sized for 38% (1914.06 x 1917.60 um); commit dfa6343
+     - detailed placement; clock tree and route started
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0.60 at the floorplan
+     - 77,358 after repair_design
 
 Records
 -------

@@ -10,8 +10,8 @@ registers are specified in the interface document.
 Outline and pins
 ================
 
-The outline is an L: a bounding box of about 1.86 x 1.86 mm less a
-north-east notch of one third of its width and height. The notch holds the
+The outline is an L: a bounding box of 1914.06 x 1917.60 um less a
+north-east notch of 638.02 x 639.20 um, one third of its width and height. The notch holds the
 synthesizer's digital loop filter beside the PLL. The block has no rows,
 cells, wires or pins in the notch, and the hand-off LEF covers it with an
 obstruction on every layer, so the chip's router can use it for its own

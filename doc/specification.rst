@@ -710,12 +710,14 @@ divider enables are merged into the leaf gates.
 
 Skew is limited to 0.6 ns within each clock and between launch and capture on
 each cross-ratio path, after common-path pessimism removal with the sign-off
-derates. In the worst case two registers share only the pin segment (1.0 ns),
-so 2.5 ns of each clock path is not common. The 5% early and late derates on
-those parts add 2 x 0.05 x 2.5 = 0.25 ns, and the tree builder's target of
-0.3 ns across branches brings the total to 0.55 ns. The trunk is usually
-common as well, which leaves more margin. Had the divided clocks left the tree
-at the root, the derates alone would take 0.28 to 0.35 ns.
+derates. In the worst case two registers share only the pin buffer and the
+mux. On the tree of run r09 these took about 0.4 ns of the 3.27 ns insertion
+at ss, so about 2.9 ns of each clock path is not common. The 5% early and late
+derates on those parts add 2 x 0.05 x 2.9 = 0.29 ns, and the 0.3 ns allowed
+across branches brings the total to 0.59 ns, just inside the limit. Registers
+in one tile also share its trunk, which leaves more margin there. Had the
+divided clocks left the tree at the root, the derates alone would take 0.28 to
+0.35 ns.
 
 The cross-ratio endpoint report lists each flop, latch and SRAM input that a
 register of another clock among clk_s, clk_h and clk_q reaches, with its setup
@@ -894,50 +896,50 @@ with its SRAM, its lane logic and its estimator slice.
    * - (0,0)
      - 0
      - Estimator update and register file, along the south strip
-     - 84,232
-     - 51.5%
+     - 76,471
+     - 41.1%
    * - (1,0)
      - 1
      - Estimator update and register file, along the south strip
-     - 84,376
-     - 49.7%
+     - 76,427
+     - 39.8%
    * - (2,0)
      - 2
      - Half-band, south part
-     - 94,995
-     - 58.1%
+     - 87,139
+     - 46.9%
    * - (0,1)
      - 3
      - None
-     - 76,637
-     - 45.0%
+     - 69,845
+     - 36.2%
    * - (1,1)
      - 4
      - Final rotator sum (elbow), end of the clock trunk
-     - 76,587
-     - 43.4%
+     - 69,795
+     - 35.0%
    * - (2,1)
      - 5
      - Half-band, north part
-     - 87,483
-     - 53.5%
+     - 80,659
+     - 43.4%
    * - (0,2)
      - 6
      - None
-     - 76,582
-     - 46.8%
+     - 69,790
+     - 37.5%
    * - (1,2)
      - 7
      - None
-     - 76,627
-     - 46.9%
+     - 69,866
+     - 37.6%
 
-A tile is 0.385 mm2, and an SRAM with its 10 um keep-out takes 0.209 mm2 of
-it. After the core margins 0.164 to 0.176 mm2 is left for cells. The cell areas
-and densities above are those the floorplan script plans for each tile, with
-the SRAM keep-outs out of the denominator, and no tile may exceed 60% at the
-floorplan. The south-west tiles and the east arm carry the shared units, and
-the worst of them is at 58.1%.
+A tile is 0.408 mm2, and an SRAM with its 10 um keep-out takes 0.209 mm2 of
+it. After the core margins 0.186 to 0.199 mm2 is left for cells. The cell areas
+and densities above are those the floorplan script plans for each tile of the
+38% outline, with the SRAM keep-outs out of the denominator, and no tile may
+exceed 60% at the floorplan. The south-west tiles and the east arm carry the
+shared units, and the worst of them is at 46.9%.
 
 Each SRAM is placed in R0 or MX, because its met4 pins lie on the horizontal
 edges. The lane logic sits beside the write corner (port 0 pins on the bottom
@@ -988,8 +990,10 @@ outline.
 The static IR drop must not exceed 2% on each rail. At the ss supply of
 1.60 V this is 32 mV on VDD and 32 mV on VSS. Sign-off analyses the drop at
 the typical corner (1.80 V, so 36 mV) with the power of the sustained
-workload. Dynamic current scales with the supply, so the drop as a fraction of
-the supply is about the same at both corners. Each SRAM is taken as 4 mW, so
+workload. Logic current scales with the supply, so its drop as a fraction of
+the supply is about the same at both corners. The SRAMs are taken at a fixed
+power, so their current, and their drop as a fraction of the supply, is
+(1.80 / 1.60)^2 = 1.27 times as large at ss as at the typical corner. Each SRAM is taken as 4 mW, so
 the eight draw 32 mW. With the logic taken as 50 mW for this estimate, the
 block draws 82 mW, or 51 mA at 1.60 V, about 17 nA per um2 of core. A met5
 strap (0.0285 ohm per square, so 0.0178 ohm per um) then collects 0.46 uA per
@@ -997,7 +1001,8 @@ um of length from its 27.2 um band. Fed at both ends over the core width of
 1843 um, its drop peaks at i r L^2 / 8 = 3.5 mV in the middle, and fed from
 one end only at 14 mV. A met1 rail (0.26 ohm per um) serves the rows on both
 sides, about 92 nA per um, so over the 162.84 um between two straps of its
-net it adds i r L^2 / 8, about 0.08 mV. The met4 straps add well under 1 mV. The SRAM rings each take 2.5 mA from the roughly 14 met5 straps
+net it adds i r L^2 / 8, about 0.08 mV. The met4 straps add well under 1 mV. The
+SRAM rings each take 2.5 mA from the roughly 14 met5 straps
 that cross them. The drop within the block is counted from its met5 pins, and
 the drop of the chip grid up to them belongs to the chip's share of the
 budget.

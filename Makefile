@@ -57,8 +57,11 @@ ci-check:
 	  CHECK_LIBS="$(SLOW_LIBERTY) $(SRAM).lib" $(OPENROAD) flow/ci_check.tcl || exit 1; \
 	done
 
+# CI holds the floorplan to the flow's utilization setting, sign-off to the
+# specification's target (UTILIZATION_TARGET=46)
 floorplan-check:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/$(PLACED).odb \
+	  $(if $(UTILIZATION_TARGET),FLOORPLAN_UTILIZATION=$(UTILIZATION_TARGET)) \
 	  $(OPENROAD) tests/floorplan_check/floorplan_check.tcl
 
 placed-timing:
@@ -187,7 +190,8 @@ write-views:
 # sign-off from a clean build
 # Every step runs even after a failure, and the target fails at the end if
 # any step failed, so one run lists every miss. The floorplan check reads
-# the placed database, because it stops on the wires of a routed one.
+# the placed database, because it stops on the wires of a routed one, and
+# judges utilization against the specification's 46%.
 SIGNOFF_STEPS = finish write-views signoff-run signoff-reports floorplan-check reset-x scan-shift
 signoff:
 	$(MAKE) --no-print-directory clean
@@ -195,9 +199,10 @@ signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  placed=6_final; \
-	  [ $$step = floorplan-check ] && placed=3_place; \
+	  target=""; \
+	  [ $$step = floorplan-check ] && placed=3_place && target=46; \
 	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step PLACED=$$placed || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step PLACED=$$placed UTILIZATION_TARGET=$$target || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"

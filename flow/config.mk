@@ -53,6 +53,12 @@ export MAX_ROUTING_LAYER = met4
 # repair after global placement does the same work once.
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY_LB_ADDON = 0.10
+# Repair and the clock tree add most cells beside the flop-dense banks
+# between the SRAM rows, where density rose from 0.45 after global
+# placement to 0.71 (run r11). One site of padding on each side reserves
+# room in global placement only, and the detailed route then converged in
+# far fewer iterations (run r12).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl

@@ -191,21 +191,31 @@ proposed but not yet made.
        limit. Insertion (3.27 ns on r09) gains about 0.05 to 0.08 ns and
        sits at the 3.5 ns limit once extracted.
      - High
-     - Open. A repeater at mid-trunk for trunks over about 1.5 mm, with the
-       tree balanced again, is the planned fix.
+     - Open. A repeater half way along the trunk of tile (0,0), 1,715 um
+       from the mux to its region buffers, cut the far-end slew at ss from
+       0.664 to 0.304 ns on the CI placement (placement parasitics), but
+       added 0.37 ns to that tile's arrival. The latest tile sets the
+       balance target of every register, so insertion would pass 3.5 ns,
+       and the repeater was not adopted. A wider wire on the trunk nets,
+       which lowers the slew without another stage, is the next fix to
+       try.
      - Clock report and sign-off electrical check on run r11
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5
        straps of the 38% outline without a feed point.
      - Medium
-     - ``signoff/power_sources.toml`` regenerated from r11's placement. The
-       target is still run by hand.
+     - ``signoff/power_sources.toml`` regenerated from r11's placement, and
+       ``make power-sources`` on the rebuilt r11 placement gave the same
+       file. The target is still run by hand, after a change of outline.
      - Sign-off ir on run r11
    * - T5
      - The utilization target of 46% is missed at 37.9%, and only 42% and
        37.9% were tried between, each on one placement.
      - Low
-     - Listed in ``signoff/pending``. A trial near 40% on two placements
-       would show whether a smaller miss routes.
-     - Floorplan check and global route of run r11
+     - Listed in ``signoff/pending``. A build at 40.1% beside run r11
+       routed globally without overflow under the flow's settings, but with
+       realistic adjustments overflowed 3,671 times against 1,470 at 37.9%,
+       and its detailed route needed about twice the iterations of r11's to
+       reach the same count. The outline stays at 38%.
+     - Floorplan check of run r12; the 40% build in the record of run r11

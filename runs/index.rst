@@ -120,15 +120,25 @@ something are listed below the table.
      - 0.62 placed, before repair
      - 53,210 synthesized
    * - r11
-     - r10's with the outline sized for 38% (1914.06 x 1917.60 um); commit dfa6343
-     - detailed placement; clock tree and route started
-     - not read
-     - not read
-     - not read
-     - not read
-     - not run
+     - r10's with the outline sized for 38% (1914.06 x 1917.60 um); rebuilt at commit 986d17b
+     - detailed route, stopped at iteration 25
+     - -0.62 at global route; +0.18 after the tree (placement parasitics)
+     - -30.74 at global route
+     - +0.05 at ff after 11 (func) and 63 (shift) buffers
+     - none
+     - 88 after iterations 21 to 25 (router)
      - 0.60 at the floorplan
      - 77,358 after repair_design
+   * - r12
+     - r11's with one site of padding in global placement; the flow of commit f6b2f1b
+     - detailed route clean; antenna re-route, ECO and sign-off steps started
+     - -0.53 at global route; +0.16 after the tree (placement parasitics)
+     - -25.68 at global route
+     - +0.05 at ff after 55 (func) and 22 (shift) buffers
+     - none
+     - none after 16 iterations (router), before the antenna re-route
+     - 0.60 at the floorplan
+     - not read
 
 Records
 -------
@@ -142,3 +152,5 @@ Records
 - `r08-tree-and-route.rst <r08-tree-and-route.rst>`_: the hand-built clock tree, hold repair with one corner, and the global route
 - `r09-leaf-groups-and-route.rst <r09-leaf-groups-and-route.rst>`_: leaf groups for clock pin slew, the global route without adjustments, the first detailed route, GDS and sign-off run, and RTL freeze
 - `r10-channel-demand-and-grid.rst <r10-channel-demand-and-grid.rst>`_: what crosses the channels between the SRAMs, placement and floorplan trials at global route, and the sparser met4 grid
+- `r11-outline-38-through-route.rst <r11-outline-38-through-route.rst>`_: the 38% outline through global and detailed routing, where the detailed route stalls, the trunk repeater and the 40% outline
+- `r12-placement-padding.rst <r12-placement-padding.rst>`_: padding in global placement, a clean detailed route, and the steps after it

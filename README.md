@@ -20,10 +20,11 @@ the channels between them, the north-east notch empty. The two vertical
 channels carry more wire than met2 and met4 hold there.
 
 The block is **not signed off**. The first complete `signoff run` on a routed
-database (run r09) ended SIGNOFF FAIL. The logic, function and placement
-checks pass. The layout fails on routing, because detailed routing was cut
-short with 114,120 violations left, and every timing and electrical figure
-of that run rests on that unfinished routing.
+database (run r09) ended SIGNOFF FAIL on routing that had been cut short.
+Since then the outline has been sized for 38% (run r11), and global
+placement leaves room for the cells that repair and the clock tree add
+(run r12). Run r12's global route has no overflow and its detailed route
+ended clean; the sign-off steps on it are the next figures to read.
 
 ## Targets and results
 
@@ -40,20 +41,20 @@ Liberty and are estimates.
 | Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.27, 3.23, 3.22 ns at ss on placement parasitics; 4.99, 5.03, 4.95 ns on the sign-off parasitics of the unfinished routing | r09 |
 | Skew within a domain | at most 0.6 ns | 0.35, 0.30, 0.30 ns at ss on placement parasitics; 2.0, 2.0, 1.9 ns at ss and 0.68, 0.68, 0.65 ns at ff on the sign-off parasitics | r09 |
 | Skew on cross-ratio paths | at most 0.6 ns | 345 of 1,574 endpoints over at ss (worst 1.87 ns) and 34 at ff (worst 0.65 ns), sign-off parasitics; all within the limit after the tree on placement parasitics | r09 |
-| Starting utilization | 46% | 37.9% by the specification's measure; at 45.5% the layout did not route (r08 to r10), so the outline is sized for 38% | `make floorplan-check`, r11 |
-| Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check`, r11 |
+| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | `make floorplan-check` at commit f6b2f1b, r11 |
+| Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
 | Static IR drop per rail | at most 2% | 0.20% on VDD (3.7 mV) and 0.18% on VSS, an estimate (SRAM power from its Liberty) | r09, `signoff run --only ir` |
 | Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | 390, left to the detailed router (r09); 182 with the sparser met4 grid (r10); 3 in a trial at 37.9% with realistic layer adjustments | r09, r10 |
-| Detailed route | no violation | 114,120 after two iterations | r09 |
+| Global route | no overflow | none, with the flow's settings (r11, r12) | r11, r12 |
+| Detailed route | no violation | none after 16 iterations (r12); r11 stood at 88 after 25 | r11, r12 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r10 are recorded in [runs/](runs/index.rst), and the sign-off
+Runs r01 to r12 are recorded in [runs/](runs/index.rst), and the sign-off
 figures in `runs/signoff.csv`.
 
 ## RTL freeze
@@ -83,19 +84,17 @@ power grid and scan chains; the hand-built clock tree; a first pass through
 global and detailed routing, GDS, the hand-off views and the whole sign-off
 run (r09).
 
-Open, each with its figure in `signoff/pending`: the layout has not routed.
-Detailed routing left 114,120 violations after two iterations, almost all
-shorts and spacing on met1 and met2 in the channels, and global route
-leaves 390 overflows even with every track counted as free. Timing,
-slew, antenna and port-skew misses of the r09 sign-off run follow from that
-routing, and are to be read again on a routed layout. The post-route ECO
-stage (`flow/eco.tcl`) has run only up to its detailed route, on a copy of
-the global-route database. On placement parasitics the clock tree meets
-insertion and skew and misses only the plan's segment budgets. Starting
-utilization is 37.9% against 46%: run r10 read the channel demand, tried
-placements, floorplans, a sparser met4 grid and an RTL change at global route,
-and found that only a larger outline routes. Run r11 (38%) is placed and in
-the clock tree and route stages; its routed figures are not yet read.
+Open, each with its figure in `signoff/pending`: the timing, slew, antenna,
+DRC, LVS and port-skew figures in the pending list are still those of the
+r09 sign-off run, on routing that was cut short, and are to be read again on
+run r12. Run r12 routed with no global overflow and no detailed-route
+violation before its antenna re-route; its tree balanced at 3.19 ns at ss on
+placement parasitics, and setup at ss read -0.53 ns on global-route
+parasitics, which the ECO stage is to repair. The post-route ECO stage
+(`flow/eco.tcl`) has not yet run on a routed database. Review finding T3
+(the far-end slew of the longest trunk) is open: a repeater cut the slew
+but added 0.37 ns of insertion (record of r11). Starting utilization is
+37.9% against 46%.
 
 ## Building and testing
 
@@ -107,11 +106,11 @@ It runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage`, the four-state reset check in Icarus,
 the flow through global placement with the constraint and floorplan checks,
 `signoff run --early` on the legalized placement, and a scan flush through
-the eight chains of that placement in Icarus. It takes about 15 minutes on 4
+the eight chains of that placement in Icarus. It takes about 9 minutes on 3
 cores.
 
-`make place` runs the flow through detailed placement (about 50 minutes on 8
-cores, most of it in repair_design), and `make placed-timing` reads the placed
+`make place` runs the flow through detailed placement (about 25 minutes on 12
+threads, most of it in repair_design), and `make placed-timing` reads the placed
 timing in both modes. `make hold` adds the clock tree and the one-corner hold
 repair, and `make route`, `make eco`, `make finish` and `make views` continue
 to the hand-off views. The ECO stage repairs setup at ss and hold at ff on

@@ -199,7 +199,8 @@ proposed but not yet made.
        and the repeater was not adopted. A wider wire on the trunk nets,
        which lowers the slew without another stage, is the next fix to
        try.
-     - Clock report and sign-off electrical check on run r11
+     - Clock report on run r12 (finished without the ECO stage): insertion
+       3.59 ns at ss against 3.5, skew 0.71 ns against 0.6, so still open
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5

@@ -131,13 +131,13 @@ something are listed below the table.
      - 77,358 after repair_design
    * - r12
      - r11's with one site of padding in global placement; the flow of commit f6b2f1b
-     - detailed route clean; antenna re-route, ECO and sign-off steps started
-     - -0.53 at global route; +0.16 after the tree (placement parasitics)
-     - -25.68 at global route
-     - +0.05 at ff after 55 (func) and 22 (shift) buffers
+     - routed; ECO stage crashed; finished without it and read by ``signoff run`` without drc and lvs
+     - -1.31 at sign-off; -0.53 at global route; +0.16 after the tree (placement parasitics)
+     - -106.1 at sign-off (222 endpoints); -25.68 at global route
+     - -0.010 at ff in mode shift (2 endpoints); func met
      - none
-     - none after 16 iterations (router), before the antenna re-route
-     - 0.60 at the floorplan
+     - none (routing check); 3 antenna nets; decks not run
+     - 0.762 (sign-off, final)
      - not read
 
 Records

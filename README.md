@@ -14,42 +14,46 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![Routed block](doc/routed.png)
 
-The routed block of run r09 (commit ee4f42c, detailed routing stopped after
-two iterations): eight SRAMs in the tiles of their lanes, logic and wiring in
-the channels between them, the north-east notch empty. The two vertical
-channels carry more wire than met2 and met4 hold there.
+The routed block of run r12 (the flow of commit f6b2f1b, finished without
+the ECO stage): eight SRAMs in the tiles of their lanes, logic and wiring in
+the channels and the gaps between them, the north-east notch empty. The
+detailed route is clean.
 
 The block is **not signed off**. The first complete `signoff run` on a routed
 database (run r09) ended SIGNOFF FAIL on routing that had been cut short.
 Since then the outline has been sized for 38% (run r11), and global
 placement leaves room for the cells that repair and the clock tree add
-(run r12). Run r12's global route has no overflow and its detailed route
-ended clean; the sign-off steps on it are the next figures to read.
+(run r12). Run r12 routes without a violation, and the sign-off command
+passes its routing, clocks, grid, placement and IR checks. It fails on
+setup, slew, three antenna nets and a few hold endpoints, all read without
+the post-route ECO stage, which crashed in its first repair. The DRC and LVS
+decks have not been run on it.
 
 ## Targets and results
 
-Figures from the sign-off run of r09 are on the unfinished routing and on
-extracted parasitics; figures through the SRAMs rest on their typical-only
-Liberty and are estimates.
+Figures of run r12 come from `signoff run` and the project's reports on its
+routed database, finished without the ECO stage, with extracted parasitics;
+figures through the SRAMs rest on their typical-only Liberty and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | -3.54 ns, 517 endpoints, the worst in the FIR's s2 stage; +0.05 ns after the tree on placement parasitics | r09 sign-off run |
-| Setup at ss_100C_1v60, mode shift | closed | met | r09 sign-off run |
-| Hold at ff_n40C_1v95, mode func | closed | -0.35 ns, 97 endpoints (tap shadow to active copies) | r09 sign-off run |
-| Hold at ff_n40C_1v95, mode shift | closed | -0.35 ns, 98 endpoints | r09 sign-off run |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.27, 3.23, 3.22 ns at ss on placement parasitics; 4.99, 5.03, 4.95 ns on the sign-off parasitics of the unfinished routing | r09 |
-| Skew within a domain | at most 0.6 ns | 0.35, 0.30, 0.30 ns at ss on placement parasitics; 2.0, 2.0, 1.9 ns at ss and 0.68, 0.68, 0.65 ns at ff on the sign-off parasitics | r09 |
-| Skew on cross-ratio paths | at most 0.6 ns | 345 of 1,574 endpoints over at ss (worst 1.87 ns) and 34 at ff (worst 0.65 ns), sign-off parasitics; all within the limit after the tree on placement parasitics | r09 |
+| Setup at ss_100C_1v60, mode func | closed | -1.31 ns, 222 endpoints, the worst from the AXI write address to a tap clock gate's enable; +0.16 ns after the tree on placement parasitics | r12 |
+| Setup at ss_100C_1v60, mode shift | closed | met | r12 |
+| Hold at ff_n40C_1v95, mode func | closed | met | r12 |
+| Hold at ff_n40C_1v95, mode shift | closed | -0.010 ns, 2 endpoints from scan_in[1] | r12 |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.59, 3.59, 3.51 ns at ss on the sign-off parasitics; 3.19 ns balance target on placement parasitics | r12, clock report |
+| Skew within a domain | at most 0.6 ns | 0.71, 0.70, 0.66 ns at ss; at ff 0.23 and 0.22 ns for clk_s and clk_h and clk_q within the limit, sign-off parasitics | r12, clock report |
+| Skew on cross-ratio paths | at most 0.6 ns | 243 of 1,574 endpoints over at ss (worst 0.894 ns, clk_h to clk_q); all within at ff (worst 0.285 ns), sign-off parasitics | r12, cross-ratio report |
 | Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | `make floorplan-check` at commit f6b2f1b, r11 |
 | Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
-| Static IR drop per rail | at most 2% | 0.20% on VDD (3.7 mV) and 0.18% on VSS, an estimate (SRAM power from its Liberty) | r09, `signoff run --only ir` |
+| Static IR drop per rail | at most 2% | 0.27%, an estimate (SRAM power from its Liberty), at 98 mW | r12 |
 | Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
 | Global route | no overflow | none, with the flow's settings (r11, r12) | r11, r12 |
-| Detailed route | no violation | none after 16 iterations (r12); r11 stood at 88 after 25 | r11, r12 |
+| Detailed route | no violation | none (r12, routing check passes); r11 stood at 88 after 25 iterations | r11, r12 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
@@ -84,17 +88,15 @@ power grid and scan chains; the hand-built clock tree; a first pass through
 global and detailed routing, GDS, the hand-off views and the whole sign-off
 run (r09).
 
-Open, each with its figure in `signoff/pending`: the timing, slew, antenna,
-DRC, LVS and port-skew figures in the pending list are still those of the
-r09 sign-off run, on routing that was cut short, and are to be read again on
-run r12. Run r12 routed with no global overflow and no detailed-route
-violation before its antenna re-route; its tree balanced at 3.19 ns at ss on
-placement parasitics, and setup at ss read -0.53 ns on global-route
-parasitics, which the ECO stage is to repair. The post-route ECO stage
-(`flow/eco.tcl`) has not yet run on a routed database. Review finding T3
-(the far-end slew of the longest trunk) is open: a repeater cut the slew
-but added 0.37 ns of insertion (record of r11). Starting utilization is
-37.9% against 46%.
+Open, each with its figure in `signoff/pending`: `make signoff` has not
+completed, because the post-route ECO stage (`flow/eco.tcl`) stops with a
+segmentation fault in its first setup repair on the routed database. Read
+without that stage, run r12 misses setup at ss by 1.31 ns, the slew limit on
+6,217 pins, hold in mode shift by 10 ps, and the antenna rule on three nets
+into one SRAM. The clock tree misses insertion by up to 0.09 ns and skew by
+up to 0.11 ns at ss, and 243 cross-ratio endpoints exceed 0.6 ns at ss
+(review findings T2 and T3). The DRC and LVS decks have not been run since
+r09. Starting utilization is 37.9% against 46%.
 
 ## Building and testing
 

@@ -119,6 +119,20 @@ repair, because an incremental route had stopped on resized cells before
 signoff`` failed on the missing final database, so that invocation gives
 no figures.
 
+A scratch session on the same database, with the ECO stage's extracted
+parasitics, showed the cause and the next obstacle. The plain repair
+crashed the same way. With ``set_routing_layers -signal met1-met4 -clock
+met3-met4`` and ``global_route -start_incremental`` ahead of it, the repair
+ran, and took setup from -1.31 to -0.62 ns in ten moves. It then stopped on
+the incremental router's parasitic update::
+
+    [ERROR GRT-0029] Pin wire1015/X does not have geometries below the max routing layer (met4).
+    [WARNING EST-0165] Exception during parasitic update: GRT-0029.
+
+The earlier GRT-0029 stops of the incremental route may have had the same
+missing layer setting. ``flow/eco.tcl`` is unchanged until a whole round,
+with its detailed route, has been seen to work.
+
 Sign-off read without the ECO stage
 -----------------------------------
 

@@ -130,7 +130,7 @@ hold: cts
 # session each.
 $(HOLD_STAMP): $(RESULTS)/4_cts.odb
 	for sdc in flow/flow.sdc constraints/shift.sdc; do \
-	  HOLD_ODB=$(RESULTS)/4_cts.odb HOLD_SDC=$$sdc HOLD_LIBS="$(FAST_LIBERTY) $(SRAM).lib" \
+	  HOLD_ODB=$(RESULTS)/4_cts.odb HOLD_SDC=$$sdc HOLD_LIBS="$(FAST_LIBERTY) $(SRAM).lib" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	    HOLD_SLACK_MARGIN=0.05 PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/hold_repair.tcl >> $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log 2>&1 || \
 	    { tail -n 20 $(BUILD)/logs/sky130hd/stendal_hrc/base/4_2_hold.log; exit 1; }; \
@@ -147,6 +147,8 @@ route: hold
 # the database as it was.
 ECO_STAMP = $(RESULTS)/5_4_eco.done
 ECO_STEPS = ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.03 ff:constraints/shift.sdc:0.03
+# the flow's list of cells that repair must not use, the platform's with ours
+DONT_USE_CELLS = $(shell $(ORFS) print-DONT_USE_CELLS 2>/dev/null | sed -n 's/^DONT_USE_CELLS: //p')
 eco: route
 	$(MAKE) --no-print-directory $(ECO_STAMP)
 
@@ -154,8 +156,8 @@ $(ECO_STAMP): $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.pre_eco.odb
 	for step in $(ECO_STEPS); do \
 	  corner=$${step%%:*}; rest=$${step#*:}; \
-	  ECO_ODB=$(RESULTS)/5_route.odb ECO_CORNER=$$corner ECO_SDC=$${rest%%:*} ECO_MARGIN=$${rest#*:} \
-	    ECO_SRAM_LIB=$(SRAM).lib FILL_CELLS="$(FILL_CELLS)" PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  ECO_ODB=$(RESULTS)/5_route.odb ECO_THREADS=$(NUM_CORES) ECO_CORNER=$$corner ECO_SDC=$${rest%%:*} ECO_MARGIN=$${rest#*:} \
+	    ECO_SRAM_LIB=$(SRAM).lib FILL_CELLS="$(FILL_CELLS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/eco.tcl >> $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log 2>&1 || \
 	    { tail -n 20 $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log; exit 1; }; \
 	done
@@ -193,8 +195,14 @@ write-views:
 # the placed database, because it stops on the wires of a routed one, and
 # judges utilization against the specification's 46%.
 SIGNOFF_STEPS = finish write-views signoff-run signoff-reports floorplan-check reset-x scan-shift
+.PHONY: signoff-steps
 signoff:
 	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory signoff-steps
+
+# the same steps on what the build holds, each stage redone only where its
+# inputs changed
+signoff-steps:
 	rm -rf $(VIEWS) $(SIGNOFF_OUT)/full $(SIGNOFF_OUT)/reports
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

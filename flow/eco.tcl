@@ -1,4 +1,18 @@
-foreach name {ECO_ODB ECO_CORNER ECO_SDC ECO_SRAM_LIB ECO_MARGIN FILL_CELLS PDK_ROOT FLOW_HOME FLOW_DIR} {
+# extraction session
+# The extraction rules and the technology LEF give the cuts no resistance,
+# so they take the kit's figures.
+if { [info exists ::env(ECO_EXTRACT_SPEF)] } {
+  read_db $::env(ECO_ODB)
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$::env(ECO_EXTRACT_RC).calibre
+  write_spef $::env(ECO_EXTRACT_SPEF)
+  exit 0
+}
+
+foreach name {ECO_ODB ECO_THREADS ECO_CORNER ECO_SDC ECO_SRAM_LIB ECO_MARGIN FILL_CELLS DONT_USE_CELLS PDK_ROOT FLOW_HOME FLOW_DIR} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco: FAIL $name is not set"
     exit 1
@@ -20,20 +34,31 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# The flow's list, with the kit's probe cells (output on met5) and
+# power-domain cells, which the repair would otherwise pick: a probe cell
+# stopped the global router with GRT-0029 (run r12).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # routed parasitics, as sign-off extracts them
-# The extraction rules and the technology LEF give the cuts no resistance,
-# so they take the kit's figures.
+# The extractor rewrites the wires of the database it reads in an order
+# that the detailed router then cannot read (DRT-1010, non-orthogonal
+# wires, run r12), so it runs in a session of its own on the database as
+# written, and this session reads its SPEF.
 proc extract {} {
   global rc
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
   set spef [file rootname $::env(ECO_ODB)].eco.spef
-  write_spef $spef
+  set log [file rootname $::env(ECO_ODB)].eco_extract.log
+  if { [catch {exec env ECO_EXTRACT_SPEF=$spef ECO_EXTRACT_RC=$rc openroad -no_init -no_splash -exit \
+                 -threads $::env(ECO_THREADS) [info script] > $log 2>@1} message] } {
+    puts "eco: FAIL extraction: $message"
+    exit 1
+  }
   read_spef $spef
+  # Nets that the repair changes get placement estimates. With the source
+  # left at the routed wires, the resizer reroutes each changed net through
+  # the global router, whose state a read database does not have: it
+  # stopped with signal 11 in grt::GlobalRouter::addDirtyNet (run r12).
+  est::set_parasitics_src placement
 }
 extract
 
@@ -63,9 +88,44 @@ foreach net [$block getNets] {
   dict set connected [$net getName] [terminals $net]
 }
 
+# The detailed router picks each pin's access point among those of its
+# abutting neighbours, so a new or resized cell can move the access point
+# of a pin beside it. A kept wire then ends where the pin is no longer
+# reached, and the router stopped with DRT-1231 on such pins (run r12).
+# The access points as routed are kept here and compared after the
+# changes.
+proc access_points {} {
+  global block
+  set points [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      dict set points [$inst getName]/[[$iterm getMTerm] getName] \
+        [lmap point [$iterm getPrefAccessPoints] { list [$point getPoint] [[$point getLayer] getName] }]
+    }
+  }
+  return $points
+}
+set routed_access [access_points]
+
 remove_fillers
-source $::env(FLOW_DIR)/placement_padding.tcl
+# The global router follows every change from here, so that only the
+# changed nets get new guides. Every other net keeps the guides that its
+# wires were routed in: with guides from a new global route, the detailed
+# router met 21,384 violations in its first pass and stopped on pins
+# without access points (DRT-1231, run r12).
+set_routing_layers -signal met1-met4 -clock met3-met4
+source $::env(FLOW_DIR)/global_route.tcl
+global_route -start_incremental
 if { $check eq "setup" } {
+  # slew and capacitance on the extracted wires first
+  repair_design -verbose
   repair_timing -setup -setup_margin $margin -skip_gate_cloning -verbose
 } else {
   repair_timing -hold -hold_margin $margin -verbose
@@ -82,11 +142,28 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
+# A new cell that abuts a kept one can take the access points of the kept
+# cell's pins, and the detailed router then stops with DRT-1231 (a reset
+# pin of a register beside a new cell, run r12). New cells keep one site
+# clear on each side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+set_placement_padding -global -left 0 -right 0
+source $::env(FLOW_DIR)/placement_padding.tcl
+# The tie cells that repair_design gives each SRAM input of its own can
+# stand beside the macro, where the legalizer cannot keep the tie cell's
+# padding. The padding only guards against npc.2, which sign-off's rule
+# deck judges, so such cells are listed and the placement is checked
+# again without the padding.
+if { [catch {check_placement -verbose} message] } {
+  puts "eco: placement check failed with the tie cell padding: $message"
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+  source $::env(FLOW_DIR)/placement_padding.tcl
+}
 
 # rip up what changed
 # A net is routed again when it gained or lost a pin, or when one of its
@@ -117,24 +194,70 @@ foreach net [$block getNets] {
     incr ripped
   }
 }
-puts "eco: $changed cells new, resized or moved, $ripped nets to route again"
-
-# The global router keeps no routes in the database, and its incremental
-# mode stopped on resized cells (GRT-0029), so the whole design is routed
-# globally again. The detailed router then keeps every wire that is left
-# and routes only the nets whose wires were removed.
 pin_access
-set_routing_layers -signal met1-met4 -clock met3-met4
-source $::env(FLOW_DIR)/global_route.tcl
-global_route -congestion_iterations 50 -allow_congestion
+set moved_access 0
+dict for {pin points} [access_points] {
+  if { ![dict exists $routed_access $pin] || [dict get $routed_access $pin] eq $points } {
+    continue
+  }
+  incr moved_access
+  set slash [string last / $pin]
+  set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+}
+puts "eco: $changed cells new, resized or moved, $moved_access kept pins with new access points, $ripped nets to route again"
+
+global_route -end_incremental
 
 set arguments [list -output_drc [file rootname $::env(ECO_ODB)].eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$arguments
+# A kept wire can still end on a pin that has lost its access points, and
+# the router then stops with DRT-1231 on that pin. Its net is routed again
+# from scratch, up to five times.
+proc route {arguments} {
+  global block
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { ![regexp {Pin (\S+) does not have access point} $output whole pin] } {
+      puts "eco: FAIL detailed route: $message"
+      exit 1
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
+      puts "eco: FAIL detailed route: no access point on $pin, whose net has no wire to remove"
+      write_db [file rootname $::env(ECO_ODB)].eco_failed.odb
+      exit 1
+    }
+    puts "eco: no access point on $pin, its net [[$iterm getNet] getName] is routed again"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  puts "eco: FAIL detailed route: pins without access points after five attempts"
+  exit 1
+}
+route $arguments
+
+# antennas
+# One repair round on the routed block, like the flow's after its first
+# detailed route.
+if { [check_antennas] } {
+  repair_antennas
+  route $arguments
+}
+puts "eco: [check_antennas] nets break the antenna rule"
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/global_connect.tcl
 check_placement -verbose
 
+write_db $::env(ECO_ODB)
 extract
 set after [worst]
 puts "eco: worst slack [format %.3f $after] ns after"
-write_db $::env(ECO_ODB)

@@ -5,6 +5,8 @@ read_db $::env(HOLD_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# the flow's list, with the kit's probe and power-domain cells
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # hold at the fast corner alone

@@ -141,12 +141,18 @@ route: hold
 	$(ORFS) route
 
 # post-route repair on extracted parasitics
-# Setup at ss, then hold at ff in mode func and in mode shift, each in a
-# session with one corner and one mode, because several loaded together
-# mix their clock latencies. A session that finds nothing to repair leaves
-# the database as it was.
+# Each step is a session with one corner and one mode, because several
+# loaded together mix their clock latencies, and a session that finds
+# nothing to repair leaves the database as it was. The detailed router of
+# this OpenROAD routes every net again after a change, however small (run
+# r13: 71,569 violations in its first pass after 821 cell changes, as in
+# the block's first route), so each step costs a whole detailed route and
+# an antenna round. Only setup at ss runs here; hold at ff in modes func
+# and shift was repaired before routing with a 50 ps margin (the hold
+# stage). The hold steps stand ready:
+#   ff:flow/flow.sdc:0.03 ff:constraints/shift.sdc:0.03
 ECO_STAMP = $(RESULTS)/5_4_eco.done
-ECO_STEPS = ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.03 ff:constraints/shift.sdc:0.03
+ECO_STEPS = ss:flow/flow.sdc:0.05
 # the flow's list of cells that repair must not use, the platform's with ours
 DONT_USE_CELLS = $(shell $(ORFS) print-DONT_USE_CELLS 2>/dev/null | sed -n 's/^DONT_USE_CELLS: //p')
 eco: route

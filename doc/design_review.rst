@@ -200,7 +200,17 @@ proposed but not yet made.
        which lowers the slew without another stage, is the next fix to
        try.
      - Clock report on run r12 (finished without the ECO stage): insertion
-       3.59 ns at ss against 3.5, skew 0.71 ns against 0.6, so still open
+       3.59 ns at ss against 3.5, skew 0.71 ns against 0.6, so still open.
+       The latest register's clock path on r12's extracted wires shows
+       where the time goes: the region buffer of tile (1,0) drives 19
+       cluster buffers over 0.505 pF and takes 1.52 ns at ss, with 0.76 ns
+       of slew into the clusters (1.00 ns on placement parasitics, which
+       therefore understate this stage by half). A trial tree with four
+       loads a buffer above the clusters, up to one buffer a tile, raised
+       the balance target on placement parasitics from 3.19 to 3.58 ns
+       (three levels in place of one), so it was not adopted; the next
+       trial should be judged on global-route parasitics, where the long
+       region nets show their cost.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5
@@ -220,3 +230,19 @@ proposed but not yet made.
        and its detailed route needed about twice the iterations of r11's to
        reach the same count. The outline stays at 38%.
      - Floorplan check of run r12; the 40% build in the record of run r11
+   * - T6
+     - The post-route ECO stage stopped in its first resize on a routed
+       database (signal 11, run r12), so no layout had been repaired after
+       routing. Once it ran (run r13), each of its steps cost a detailed
+       route of the whole block: this OpenROAD's router routes every net
+       again after a change (71,569 violations in the first pass after
+       821 cell changes, 42 iterations to none), and the new route brings
+       new antenna violations (159 nets).
+     - High
+     - ``flow/eco.tcl`` runs on a routed database (five obstacles and their
+       fixes in the record of runs r13 and r14). Only the setup step at ss
+       runs; the hold steps at ff stay in a comment. Open: a repair that
+       does not cost a whole route, such as repairing setup, slew and the
+       typical-corner hold misses before the detailed route, so that the
+       one route and its antenna rounds come last.
+     - ECO log of run r13; sign-off of run r14

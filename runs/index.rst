@@ -139,6 +139,26 @@ something are listed below the table.
      - none (routing check); 3 antenna nets; decks not run
      - 0.762 (sign-off, final)
      - not read
+   * - r13
+     - r12's build folder taken on by ``make signoff-steps`` at commit 880ae67, with the ECO stage working
+     - ECO stage: repair, legalization and a detailed route of the whole block (42 iterations, clean); its antenna round was still routing when the records were written
+     - +0.060 on the ECO's estimates after repair (-1.313 before)
+     - n/a
+     - not read
+     - n/a
+     - none after 42 iterations; 159 antenna nets before the ECO's antenna round
+     - not read
+     - 821 cells new or resized by the ECO
+   * - r14
+     - r12's routed database, the ECO stage's stamp written by hand, ``make signoff-steps`` at commit 880ae67
+     - finish, views and the whole sign-off (``signoff run --record``, own reports, floorplan, reset and scan checks)
+     - -1.31 at sign-off (222 endpoints)
+     - -106.1 at sign-off
+     - -0.032 at tt and -0.010 at ff in mode shift, from scan_in[1]
+     - none
+     - none (rule deck and routing check); LVS matched; 3 antenna nets
+     - 0.762 (sign-off, final)
+     - 68,820 placed cells
 
 Records
 -------
@@ -154,3 +174,4 @@ Records
 - `r10-channel-demand-and-grid.rst <r10-channel-demand-and-grid.rst>`_: what crosses the channels between the SRAMs, placement and floorplan trials at global route, and the sparser met4 grid
 - `r11-outline-38-through-route.rst <r11-outline-38-through-route.rst>`_: the 38% outline through global and detailed routing, where the detailed route stalls, the trunk repeater and the 40% outline
 - `r12-placement-padding.rst <r12-placement-padding.rst>`_: padding in global placement, a clean detailed route, and the steps after it
+- `r13-post-route-eco.rst <r13-post-route-eco.rst>`_: runs r13 and r14, the ECO stage made to run on a routed database, what a post-route detailed route costs, and the first complete sign-off steps on a routed layout since r09

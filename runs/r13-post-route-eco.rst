@@ -122,8 +122,9 @@ before routing in both modes with a 50 ps margin.
      -
      - (0 at 16)
 
-The route took 42 iterations and about 95 minutes on 14 threads, against
-r12's 16 iterations in 58 minutes on 6 threads. The stage's antenna check
+The route took 42 iterations, about 85 minutes by the clock on 14
+threads, against the 16 iterations (58 minutes on 6 threads) of r12's
+first route. The stage's antenna check
 then found 159 nets in violation (227 pins), where r12's first route had
 left 236; one repair round inserted 315 diodes, and the stage began its
 second detailed route of the whole block.

@@ -157,13 +157,22 @@ source $::env(FLOW_DIR)/placement_padding.tcl
 # stand beside the macro, where the legalizer cannot keep the tie cell's
 # padding. The padding only guards against npc.2, which sign-off's rule
 # deck judges, so such cells are listed and the placement is checked
-# again without the padding.
-if { [catch {check_placement -verbose} message] } {
-  puts "eco: placement check failed with the tie cell padding: $message"
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  check_placement -verbose
-  source $::env(FLOW_DIR)/placement_padding.tcl
+# again without the padding. The check after the fill cells does the same:
+# there it stopped run r13 after both of its detailed routes, before the
+# database was written.
+proc check_legal {} {
+  if { [catch {check_placement -verbose} message] } {
+    puts "eco: placement check failed with the tie cell padding: $message"
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    if { [catch {check_placement -verbose} message] } {
+      puts "eco: FAIL placement check without the padding: $message"
+      write_db [file rootname $::env(ECO_ODB)].eco_failed.odb
+      exit 1
+    }
+    source $::env(FLOW_DIR)/placement_padding.tcl
+  }
 }
+check_legal
 
 # rip up what changed
 # A net is routed again when it gained or lost a pin, or when one of its
@@ -255,7 +264,7 @@ if { [check_antennas] } {
 puts "eco: [check_antennas] nets break the antenna rule"
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/global_connect.tcl
-check_placement -verbose
+check_legal
 
 write_db $::env(ECO_ODB)
 extract

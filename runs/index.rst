@@ -141,12 +141,12 @@ something are listed below the table.
      - not read
    * - r13
      - r12's build folder taken on by ``make signoff-steps`` at commit 880ae67, with the ECO stage working
-     - ECO stage: repair, legalization and a detailed route of the whole block (42 iterations, clean); its antenna round was still routing when the records were written
+     - ECO stage: repair, legalization, a detailed route of the whole block (42 iterations, clean), an antenna round and a second clean route; stopped by its last placement check before writing the database
      - +0.060 on the ECO's estimates after repair (-1.313 before)
      - n/a
      - not read
      - n/a
-     - none after 42 iterations; 159 antenna nets before the ECO's antenna round
+     - none after both routes; 159 antenna nets after the first, 18 after the antenna round
      - not read
      - 821 cells new or resized by the ECO
    * - r14

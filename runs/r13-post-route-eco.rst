@@ -129,11 +129,23 @@ then found 159 nets in violation (227 pins), where r12's first route had
 left 236; one repair round inserted 315 diodes, and the stage began its
 second detailed route of the whole block.
 
-That second route had not ended when this session's work was committed,
-so r13 gives no extracted slack after the ECO, no final database and no
-sign-off figures. Its make was stopped after the ECO stage had started
-its antenna round (see r14 below), so that the sign-off steps of r13
-would not run; the ECO session itself was left running.
+Its make was stopped once the ECO stage had begun that antenna round (see
+r14 below), so that the sign-off steps after it would not run, and the ECO
+session was left to finish. The second route ended clean, and 18 nets
+(23 pins) were left over the antenna rule. The fill cells went in, and
+the stage's last placement check then stopped it with the same padding
+failure on the three tie cells beside the SRAMs that its first check had
+listed and passed over::
+
+    eco: 18 nets break the antenna rule
+    [WARNING DPL-0011] Padding check failed (3).
+     gen_lane\[6\].u_capture.u_sram.u_macro_19
+    [ERROR DPL-0033] detailed placement checks failed.
+
+So the stage wrote no database, and r13 gives no extracted slack after the
+ECO and no sign-off figures. ``flow/eco.tcl`` now makes both checks the
+same way, and writes the database aside (``*.eco_failed.odb``) if the check
+without the padding fails too.
 
 
 r14: the sign-off steps on r12's routed layout

@@ -27,8 +27,8 @@ and IR pass, and setup at ss (-1.31 ns), slew and capacitance, three antenna
 nets at one SRAM and hold from one scan input port (up to 32 ps at tt)
 miss. The post-route ECO stage now runs on a routed database (run r13): it
 took setup to +0.06 ns on its estimates, but its detailed route reroutes
-the whole block, and r13 had not reached a final database when these
-records were written. The clock tree misses insertion and skew at ss by
+the whole block, and after two such routes r13 stopped at its last
+placement check without writing a database (fixed in the stage since). The clock tree misses insertion and skew at ss by
 about 0.1 ns, and the outline is sized for 38% utilization against 46%.
 
 ## Targets and results

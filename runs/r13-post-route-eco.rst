@@ -182,7 +182,13 @@ showed, now confirmed by the full run: setup at ss on the AXI write
 address into the tap clock gates' enables, slew and capacitance, three
 antenna nets at one SRAM, and hold from a scan input port by up to 32 ps
 at the typical corner, which the hold stage does not repair (it repairs at
-ff). The project's own steps gave:
+ff). That hold miss comes from the clock tree. The input delay of
+scan_in[1] follows the clock at a reference register, which sees its
+clock at 1.80 ns at tt, while the capturing register in lane 0 sees its
+clock at 2.19 ns, through the region stage of tile (1,0) (0.91 ns at tt),
+the same stage that sets insertion at ss (review finding T3). The port
+drives the scan input 0.12 ns after the reference clock, so hold misses by
+32 ps. The project's own steps gave:
 
 .. list-table::
    :header-rows: 1

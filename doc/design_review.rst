@@ -208,9 +208,14 @@ proposed but not yet made.
        therefore understate this stage by half). A trial tree with four
        loads a buffer above the clusters, up to one buffer a tile, raised
        the balance target on placement parasitics from 3.19 to 3.58 ns
-       (three levels in place of one), so it was not adopted; the next
-       trial should be judged on global-route parasitics, where the long
-       region nets show their cost.
+       (three levels in place of one), so it was not adopted. Read on
+       global-route parasitics after a fresh global route, the latest
+       register's clock arrives at 3.23 ns on r12's tree and at 3.53 ns on
+       the trial's, so the trial is worse there too; and those parasitics
+       understate r12's extracted insertion (3.59 ns) by 0.36 ns, so a
+       tree that is to pass once extracted needs that much margin at
+       global route. The next trial keeps one region level but gives it
+       more buffers, each with fewer clusters.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5

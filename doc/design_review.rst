@@ -214,8 +214,13 @@ proposed but not yet made.
        the trial's, so the trial is worse there too; and those parasitics
        understate r12's extracted insertion (3.59 ns) by 0.36 ns, so a
        tree that is to pass once extracted needs that much margin at
-       global route. The next trial keeps one region level but gives it
-       more buffers, each with fewer clusters.
+       global route. Four region buffers a tile in place of two, with one
+       region level as before, took the latest arrival on global-route
+       parasitics from 3.23 to 3.01 ns (spread 0.43 to 0.37 ns) and the
+       balance target from 3.19 to 3.05 ns; six a tile gave 3.06 and
+       3.08 ns. ``flow/cts.tcl`` now builds four, which with the 0.36 ns
+       gap above would put extracted insertion near 3.37 ns; no routed
+       layout has this tree yet.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5

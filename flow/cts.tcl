@@ -144,9 +144,15 @@ foreach group [split_groups $ungated 8 40] {
 }
 
 # regions and clusters
-# Every tile of the L is split into two regions, each with its own region
+# Every tile of the L is split into four regions, each with its own region
 # buffer. A region buffer drives cluster buffers, each with at most 16
-# gates within 200 um, placed at their centre.
+# gates within 200 um, placed at their centre. With two regions a tile,
+# one region buffer drove 19 clusters over 0.5 pF and took 1.52 ns at ss
+# on run r12's extracted wires. Four regions took the latest register's
+# clock on global-route parasitics from 3.23 to 3.01 ns, and the balance
+# target on placement parasitics from 3.19 to 3.05 ns. Six regions gave
+# 3.06 and 3.08 ns, and a tree of four loads a buffer above the clusters
+# 3.53 and 3.58 ns, all on r12's placement.
 set tiles [dict create]
 foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -165,10 +171,10 @@ dict for {tile sinks} $tiles {
         lappend clusters [list $x $y [$cluster findITerm A]]
     }
     set count 0
-    foreach half [split_groups $clusters [expr {([llength $clusters] + 1) / 2}] 10000] {
+    foreach quarter [split_groups $clusters [expr {([llength $clusters] + 3) / 4}] 10000] {
         incr count
-        set region [add_driver sky130_fd_sc_hd__clkbuf_16 u_clock_region_${tile}_$count clock_region_${tile}_$count [centre_of $half] \
-            [lmap item $half {lindex $item 2}]]
+        set region [add_driver sky130_fd_sc_hd__clkbuf_16 u_clock_region_${tile}_$count clock_region_${tile}_$count [centre_of $quarter] \
+            [lmap item $quarter {lindex $item 2}]]
         dict lappend trunks $tile [$region findITerm A]
     }
 }

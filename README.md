@@ -105,7 +105,10 @@ one scan input port by up to 32 ps at tt (the hold stage repairs at ff
 only), and the antenna rule on three nets into one SRAM. The clock tree
 misses insertion by up to 0.09 ns and skew by up to 0.11 ns at ss, and 243
 cross-ratio endpoints exceed 0.6 ns at ss (review findings T2 and T3; the
-region stage of the tree takes 1.5 ns on the extracted wires). Starting
+region stage of the tree takes 1.5 ns on the extracted wires; the flow now
+builds four region buffers a tile instead of two, which took 0.22 ns off
+the latest arrival on global-route parasitics, but no routed layout has
+that tree yet). Starting
 utilization is 37.8% against 46%.
 
 ## Building and testing

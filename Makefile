@@ -134,7 +134,9 @@ cts: place
 # AXI input whose register is clocked late. Hold in func takes 0.08 ns.
 # The steps repair the global route stage's database, after its antenna
 # repair: run r15 repaired before it, and 1,276 of its 1,533 slew misses
-# at sign-off were pins of the diodes put in afterwards. The stage's own
+# at sign-off were pins of the diodes put in afterwards. Each step routes
+# the block afresh, so the last step repairs antennas on the final global
+# routes, which the detailed router follows. The stage's own
 # database is kept aside when the stage has written a new one, and each
 # repair starts from it, so a change to the steps repairs afresh; the
 # database is put back when a step fails.

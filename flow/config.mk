@@ -107,6 +107,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+# Each antenna round after the detailed route is a detailed route of its
+# own: r15 ran six passes in about three hours, and r16's second pass took
+# 57 iterations. Three rounds bound the stage; what they leave stands in
+# sign-off's antenna check.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # finish

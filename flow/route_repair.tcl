@@ -29,8 +29,8 @@ if { ![dict exists $libraries $corner] } {
   puts "route repair: FAIL REPAIR_CORNER is ss, tt or ff, not $corner"
   exit 1
 }
-if { $check ni {setup hold} } {
-  puts "route repair: FAIL REPAIR_CHECK is setup or hold, not $check"
+if { $check ni {setup hold antenna} } {
+  puts "route repair: FAIL REPAIR_CHECK is setup, hold or antenna, not $check"
   exit 1
 }
 set measure [expr {[info exists ::env(REPAIR_MEASURE)] && $::env(REPAIR_MEASURE) eq "1"}]
@@ -51,6 +51,27 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
+
+# Antenna step: each step above routes the block afresh, so the routes
+# that the detailed router follows are not those that the global route
+# stage repaired, and the nets that repair added or changed were never
+# checked (runs r16 and r17 left 355 and 311 nets over the rule after their
+# first detailed route, r15 199). This step repairs the final routes, with
+# the margin as ratio margin in percent.
+if { $check eq "antenna" } {
+  set before [check_antennas]
+  puts "route repair: antenna, $before nets over the rule on the final global routes, ratio margin $margin%"
+  if { $measure } { exit 0 }
+  if { $before > 0 } {
+    grt::set_congestion_iterations 5
+    repair_antennas -iterations 5 -ratio_margin $margin -allow_congestion
+  }
+  check_placement -verbose
+  set after [check_antennas]
+  puts "route repair: antenna, $after nets over the rule after"
+  write_db $::env(REPAIR_ODB)
+  exit 0
+}
 
 proc worst {} {
   global check

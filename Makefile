@@ -146,7 +146,7 @@ REPAIR_BASE = $(RESULTS)/5_1_grt.unrepaired.odb
 REPAIR_STEPS = ss:flow/flow.sdc:setup:0.4 \
 	ff:flow/flow.sdc:hold:0.08 ff:constraints/shift.sdc:hold:0.12 \
 	tt:flow/flow.sdc:hold:0.08 tt:constraints/shift.sdc:hold:0.2 \
-	ss:flow/flow.sdc:setup:0.3
+	ss:flow/flow.sdc:setup:0.3 ss:flow/flow.sdc:antenna:50
 REPAIR_LOG = $(BUILD)/logs/sky130hd/stendal_hrc/base/5_1_route_repair.log
 grt: cts
 	$(ORFS) grt

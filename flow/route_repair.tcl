@@ -66,9 +66,32 @@ if { $check eq "antenna" } {
     grt::set_congestion_iterations 5
     repair_antennas -iterations 5 -ratio_margin $margin -allow_congestion
   }
+  # The diodes load their nets: run r15's antenna repair after the timing
+  # repair left 1,276 diode pins over the slew limit at sign-off. Slew and
+  # capacitance are repaired once more at ss, as in the setup step.
+  # repair_design refuses to start while the diode edits are pending
+  # (EST-0104), so an empty incremental route closes them first.
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "route repair: antenna, [sta::max_slew_violation_count] slew and\
+        [sta::max_capacitance_violation_count] capacitance pins over after the diodes"
+  set case_mode [expr {[file tail $::env(REPAIR_SDC)] eq "shift.sdc" ? 1 : 0}]
+  unset_case_analysis [get_ports scan_mode]
+  if { [catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message] } {
+    puts "route repair: antenna, slew repair after the diodes did not run: $message"
+  }
+  set_case_analysis $case_mode [get_ports scan_mode]
+  global_route -start_incremental
+  source $::env(FLOW_DIR)/placement_padding.tcl
+  detailed_placement
+  global_route -end_incremental
   check_placement -verbose
+  estimate_parasitics -global_routing
   set after [check_antennas]
-  puts "route repair: antenna, $after nets over the rule after"
+  puts "route repair: antenna, $after nets over the rule after; worst setup slack\
+        [format %.3f [sta::worst_slack -max]] ns, [sta::max_slew_violation_count] slew and\
+        [sta::max_capacitance_violation_count] capacitance pins over"
   write_db $::env(REPAIR_ODB)
   exit 0
 }

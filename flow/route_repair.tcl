@@ -50,7 +50,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
+# The antenna step estimates parasitics only after its diodes: estimated
+# before them, the diode edits stay pending and repair_design refuses to
+# start (EST-0104, run r18).
+if { $check ne "antenna" } {
+  estimate_parasitics -global_routing
+}
 
 # Antenna step: each step above routes the block afresh, so the routes
 # that the detailed router follows are not those that the global route
@@ -69,10 +74,6 @@ if { $check eq "antenna" } {
   # The diodes load their nets: run r15's antenna repair after the timing
   # repair left 1,276 diode pins over the slew limit at sign-off. Slew and
   # capacitance are repaired once more at ss, as in the setup step.
-  # repair_design refuses to start while the diode edits are pending
-  # (EST-0104), so an empty incremental route closes them first.
-  global_route -start_incremental
-  global_route -end_incremental
   estimate_parasitics -global_routing
   puts "route repair: antenna, [sta::max_slew_violation_count] slew and\
         [sta::max_capacitance_violation_count] capacitance pins over after the diodes"

@@ -82,6 +82,8 @@ proposed but not yet made.
        the clk_h leaf gates take two clk_s periods from clk_h registers,
        because div_h closes every clk_h gate in the cycle after a clk_h
        edge (run r15 missed the AXI tap decode by 0.607 ns on one period).
+       Run r18, with the multicycle, met setup at ss at +0.077 ns on the
+       sign-off parasitics.
      - Placed timing at ss in both modes, sign-off timing, the bench's
        phase_h check
    * - R8
@@ -241,6 +243,19 @@ proposed but not yet made.
        the sign-off parasitics, so still open; the trunks of tiles (1,0),
        (2,0) and (2,1) ran 969, 1,007 and 672 um on met1 and met2, and two
        region nets over 600 um.
+       Run r18 (trunk buffers 60 um out from the mux): insertion 3.48,
+       3.49 and 3.43 ns, now within the limit, and skew 0.651, 0.653 and
+       0.650 ns at ss, so still open by about 0.05 ns; the tree to the
+       gates takes 2.56 ns against its 1.9 ns budget, and the worst slew
+       in the block (1.37 ns) is at the region buffers of tile (0,0), at
+       the end of its trunk. The global route that r18's detailed route
+       followed gave the trunks of tiles (0,0), (1,0), (1,1) and (2,1)
+       505 to 1,049 um of met1 and met2 guides (summed box by box, pin
+       cells included), and that of tile (2,0) 72 um, all of it pin
+       access; the other trunks were not read. A hook that moves each long met1 or met2
+       guide of the tree's trunk and region nets to met3 or met4 along
+       the same course (5,030 um in 71 guides of 7 nets) is the next fix to
+       try; it has not yet been through a complete detailed route.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5

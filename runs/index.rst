@@ -189,6 +189,16 @@ something are listed below the table.
      - 3, 6 and 9 shorts left after the first three passes (trunks across two SRAMs); 311 and 48 antenna nets
      - not read
      - not read (696 SRAM pin buffers added)
+   * - r18
+     - r15's placed database, ``make signoff-steps`` at a4ae548 (12 threads)
+     - r16's flow with SRAM pin buffers, an antenna step at the end of the route repair and three antenna rounds after the detailed route; whole sign-off
+     - +0.077 at sign-off; +0.302 at global route after repair
+     - 0 at sign-off
+     - +0.026 at ff, func and shift, at sign-off
+     - none
+     - none (rule deck and routing check); LVS matched; 1 antenna net (0.1% over)
+     - 0.797 (sign-off, final)
+     - 62,399 cells and 13,144 diodes, fill and taps aside
 
 Records
 -------
@@ -207,3 +217,4 @@ Records
 - `r13-post-route-eco.rst <r13-post-route-eco.rst>`_: runs r13 and r14, the ECO stage made to run on a routed database, what a post-route detailed route costs, and the first complete sign-off steps on a routed layout since r09
 - `r15-repair-before-route.rst <r15-repair-before-route.rst>`_: timing repair on global-route parasitics before the detailed route, the four-region clock tree routed, why post-route routes rerouted everything, and where the remaining misses come from
 - `r16-gate-enables-and-clock-guides.rst <r16-gate-enables-and-clock-guides.rst>`_: runs r16 and r17, the clk_h gate-enable multicycle, why the trunks leave met3 and met4, SRAM pin buffers and clock tree guides that crossed the SRAMs
+- `r18-antenna-step-and-signoff.rst <r18-antenna-step-and-signoff.rst>`_: an antenna step on the final global routes, a 68-minute detailed route, and a sign-off with timing met and slew, one antenna net and the clock skew still open

@@ -14,65 +14,57 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![Routed block](doc/routed.png)
 
-The routed block of run r15 (the steps of `make signoff` from an empty
-build folder, as its record says):
-eight SRAMs in the tiles of their lanes, logic and wiring in the channels
-and the gaps between them, the north-east notch empty. The detailed route
-is clean.
+The routed block of run r18 (the steps of `make signoff` from the clock
+tree on, on run r15's placed database, as its record says): eight SRAMs in
+the tiles of their lanes, logic and wiring in the channels and the gaps
+between them, the north-east notch empty. The detailed route is clean.
 
-The block is **not signed off**. Run r15 ended SIGNOFF OPEN: 26 checks
-pass, among them the rule deck, LVS, routing, clocks, grid, placement,
-power and IR, and three are open under their pending rows: setup at ss
-(-0.61 ns on 63 endpoints), hold on one shift-mode input (27 ps), slew on
-1,533 pins (1,276 of them antenna diodes put in after the timing repair)
-and capacitance on 5 SRAM outputs, and one antenna net at an SRAM. Timing
-is now repaired on global-route parasitics before the detailed route; no
-post-route ECO step runs, since its detailed route has not yet come out
-clean in trials. The clock tree misses insertion and skew at ss, mostly
-on trunks that the router laid on met1 and met2 against their guides, and
-the outline is sized for 38% utilization against 46%.
-
-Since r15, the enables of the clk_h leaf gates take two clk_s periods from
-clk_h registers, which the divider enable guarantees (on r15's database
-the worst setup then reads -0.050 ns instead of -0.607 ns), the scan_mode
-nets get slew repair, hold takes wider margins, the trunk buffers stand
-60 um from the clock mux and every SRAM signal pin has a buffer of its
-own. Runs r16 and r17 with these changes had not reached sign-off when
-their session ended; their record says what their routes showed.
+The block is **not signed off**. In run r18 timing is met in both modes at
+every corner (setup +0.077 ns at ss, hold +0.026 ns at ff), and 27 of the
+sign-off command's checks pass with the pending list as it now stands,
+among them the rule deck, LVS, routing, gate-level simulation, clocks,
+power and IR. Two stay open under their pending rows: slew on 557 pins at
+ss and 6 at tt (402 of them antenna diodes put in after the last slew
+repair), capacitance on one SRAM output and one scan input without a
+buffer; and one antenna net, 0.1% over its ratio. The project's reports
+miss skew within each clock by about 0.05 ns at ss (0.65 ns against 0.6),
+the tree's segment budget, and 54 cross-ratio endpoints at ss; insertion
+delay passes. No post-route ECO step runs, and the outline is sized for
+38% utilization against 46%.
 
 ## Targets and results
 
-Figures of run r15 come from `make signoff` (`signoff run --record` and the
+Figures of run r18 come from `make signoff-steps` (`signoff run --record` and the
 project's reports) on extracted parasitics; figures through the SRAMs rest
 on their typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | -0.607 ns, 63 endpoints, the worst from the AXI write address to a tap clock gate's enable (r14: -1.31 ns); +0.325 ns on global-route parasitics after the route-repair stage | r15 |
-| Setup at ss_100C_1v60, mode shift | closed | met | r15 |
-| Hold at ff_n40C_1v95, mode func | closed | met, and at tt | r15 |
-| Hold at ff_n40C_1v95, mode shift | closed | -0.027 ns, 1 endpoint from axi_araddr[10]; the same at tt | r15 |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.54, 3.44, 3.46 ns at ss on the sign-off parasitics (one clk_s register over) | r15, clock report |
-| Skew within a domain | at most 0.6 ns | 0.78, 0.58, 0.77 ns at ss; at ff within the limit, sign-off parasitics | r15, clock report |
-| Skew on cross-ratio paths | at most 0.6 ns | 155 of 1,574 endpoints over at ss (worst 0.967 ns, clk_h to clk_q); all within at ff (worst 0.357 ns), sign-off parasitics | r15, cross-ratio report |
-| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r15 (`make floorplan-check`), r11 |
+| Setup at ss_100C_1v60, mode func | closed | +0.077 ns (r15: -0.607 ns, before the clk_h gate-enable multicycle); +0.302 ns on global-route parasitics after the route-repair stage | r18 |
+| Setup at ss_100C_1v60, mode shift | closed | met | r18 |
+| Hold at ff_n40C_1v95, mode func | closed | +0.026 ns, and met at tt | r18 |
+| Hold at ff_n40C_1v95, mode shift | closed | +0.026 ns, and met at tt (r15: -0.027 ns) | r18 |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.48, 3.49, 3.43 ns at ss on the sign-off parasitics; the tree to the gates takes 2.56 ns against its 1.9 ns budget | r18, clock report |
+| Skew within a domain | at most 0.6 ns | 0.651, 0.653, 0.650 ns at ss; at ff within the limit, sign-off parasitics | r18, clock report |
+| Skew on cross-ratio paths | at most 0.6 ns | 54 endpoints over at ss (50 from clk_h to clk_q, worst 0.798 ns; 4 from clk_s to clk_h, worst 0.644 ns); all within at ff, sign-off parasitics | r18, cross-ratio report |
+| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r18 (`make floorplan-check`), r11 |
 | Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
-| Static IR drop per rail | at most 2% | 0.24% on each rail, an estimate (SRAM power from its Liberty), at 99 mW | r15 |
+| Static IR drop per rail | at most 2% | 0.24% on VDD and VSS, an estimate (SRAM power from its Liberty), at 99.2 mW | r18 |
 | Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | none, with the flow's settings | r11, r12, r15 |
-| Detailed route | no violation | none (routing check and the kit's rule deck) | r14, r15 |
-| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15 |
-| Antenna rule | no net over | 1 net on met4 into lane 1's SRAM read address (12,903 against 5,930) | r15 |
-| Slew and capacitance | within the Liberty and SDC limits | 1,533 pins over 0.75 ns at ss (worst 2.07 ns, on the scan_mode nets that case analysis holds constant; 1,276 are antenna diode pins), 5 SRAM dout1 pins over capacitance (88.1 fF against 27.6) | r15 |
+| Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18 |
+| Detailed route | no violation | none (routing check and the kit's rule deck) | r14, r15, r18 |
+| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18 |
+| Antenna rule | no net over | 1 net on met3 into a scan data input (2,950.75 against 2,947.76) | r18 |
+| Slew and capacitance | within the Liberty and SDC limits | 557 pins over 0.75 ns at ss and 6 at tt (worst 1.37 ns, the region buffers of tile (0,0); 402 are antenna diode pins), 1 SRAM dout1 pin over capacitance (28.6 fF against 27.6) | r18 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r17 are recorded in [runs/](runs/index.rst), and the sign-off
-figures of run r15 in `runs/signoff.csv`, which `signoff run --record`
+Runs r01 to r18 are recorded in [runs/](runs/index.rst), and the sign-off
+figures of run r18 in `runs/signoff.csv`, which `signoff run --record`
 writes.
 
 ## RTL freeze
@@ -100,21 +92,21 @@ coverage bars, and coverage in CI; the constraints for modes func and shift;
 the L-shaped floorplan with its empty notch, SRAM placement, pin order,
 power grid and scan chains; the hand-built clock tree; a complete `make
 signoff` from an empty build folder (r15) whose route passes the rule deck,
-LVS and the routing check, with timing repaired on global-route parasitics
-before the detailed route.
+LVS and the routing check; timing in both modes at every corner (r18),
+repaired on global-route parasitics before the detailed route.
 
-Open, each with its figure in `signoff/pending`: setup at ss (-0.61 ns on
-63 endpoints, AXI tap decode into the tap clock gates' enables), hold on
-one shift-mode input (27 ps at tt and ff), slew on 1,533 pins at ss and
-capacitance on 5 SRAM outputs, and one antenna net into an SRAM (run r15).
-Most of the slew misses sit on antenna diodes that the global route's
-antenna repair inserts after the timing repair, and the worst on the
-scan_mode nets that case analysis holds constant. The clock tree misses
-insertion by up to 0.04 ns and skew by up to 0.18 ns at ss, and 155
-cross-ratio endpoints exceed 0.6 ns at ss: three trunks were routed 670
-to 1,010 um on met1 and met2 against their guides (review finding T3).
-No post-route ECO step runs: the stage now routes only the changed nets,
-but its trials still met thousands of violations or shorts it could not
+Open, each with its figure in `signoff/pending` (run r18): slew on 557 pins
+at ss and 6 at tt, capacitance on one SRAM output, one scan input with no
+buffer, and one antenna net 0.1% over its ratio. Most of the slew misses
+are antenna diodes on long repeater nets across the SRAMs, put in after the
+last slew repair, whose run in the route repair's antenna step stopped
+with EST-0104; the flow now estimates parasitics after that step's diodes,
+so that the repair runs, which no full run has used yet. The clock tree
+misses skew by up to 0.053 ns at ss and its tree segment budget, and 54
+cross-ratio endpoints exceed 0.6 ns at ss: the trunks still run partly on
+met1 and met2 against the clock layer range (review finding T3). No
+post-route ECO step runs: the stage now routes only the changed nets, but
+its trials still met thousands of violations or shorts it could not
 clear, and reset pins without access points (review finding T6).
 Starting utilization is 37.8% against 46%.
 
@@ -137,8 +129,10 @@ timing in both modes. `make route-repair` adds the clock tree and the
 global route with its antenna repair, and then repairs timing on the
 global route's database and parasitics, one corner and one mode a
 session: slew, capacitance and setup at ss with a 0.4 ns margin, hold at ff
-and tt in modes func (0.08 ns) and shift (0.12 and 0.2 ns), and setup at ss
-once more. `make route`, `make eco`, `make finish` and `make views` continue to
+and tt in modes func (0.08 ns) and shift (0.12 and 0.2 ns), setup at ss
+once more, and last the antennas on the final global routes (at a 50%
+ratio margin) with slew and capacitance after their diodes. The detailed
+route is followed by at most three antenna rounds. `make route`, `make eco`, `make finish` and `make views` continue to
 the hand-off views. The ECO stage repairs slew, capacitance and setup at ss,
 and hold at ff and tt, on extracted parasitics and routes the changed nets
 again. No ECO step runs in `make signoff`: in trials its detailed route

@@ -4,6 +4,7 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/sram_buffers.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # gate enables
 # A cloned clock gate shares the enable net of its original, which then

@@ -147,8 +147,8 @@ carry up to 45 diodes; they were put in after the last slew repair. The
 worst pins (1.37 ns) are the inputs of the region buffers of tile (0,0)
 at the end of its trunk. scan_in[1] goes straight to its scan flop, as
 scan_in[0] and scan_in[1] did in r15, whose pending row left that miss
-out: the flow buffers no scan input, and the check passes only where
-timing or slew repair has put a buffer on one.
+out: r18's flow buffered no scan input, and the check passed only where
+timing or slew repair had put a buffer on one.
 
 The project's reports on the same parasitics:
 
@@ -194,7 +194,10 @@ What is next
 ------------
 
 - Estimate parasitics after the antenna step's diodes, so that its slew
-  repair runs.
-- A buffer on every scan input after stitching.
+  repair runs (commit 1eaed1d).
+- A buffer on every scan input (``flow/port_buffers.tcl``, in the clock
+  tree step since r18; tried on r18's placed database, where it put eight
+  buf_2 cells 5 um inside the core beside their pins; no full run has
+  used it yet).
 - The clock tree's long guides on met3 and met4, for the skew and the
   cross-ratio misses at ss.

@@ -106,6 +106,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
+# flow/clock_lift.tcl lifts the clock tree's long guides onto met3 and met4
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_lift.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 # Each antenna round after the detailed route is a detailed route of its
 # own: r15 ran six passes in about three hours, and r16's second pass took

@@ -254,8 +254,13 @@ proposed but not yet made.
        cells included), and that of tile (2,0) 72 um, all of it pin
        access; the other trunks were not read. A hook that moves each long met1 or met2
        guide of the tree's trunk and region nets to met3 or met4 along
-       the same course (5,030 um in 71 guides of 7 nets) is the next fix to
-       try; it has not yet been through a complete detailed route.
+       the same course (5,030 um in 71 guides of 7 nets) is in the flow
+       since commit 1337564: run r19 routed r18's global route with it,
+       clean in one pass, and on OpenRCX parasitics at ss its skew read
+       0.457, 0.425 and 0.482 ns against r18's 0.540, 0.508 and 0.576 ns on
+       the same extractor, with no cross-ratio miss against 27. Sign-off's
+       parasitics read r18 0.11 ns higher, so the finding stays open until
+       a run signs off with the hook.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5

@@ -199,6 +199,16 @@ something are listed below the table.
      - none (rule deck and routing check); LVS matched; 1 antenna net (0.1% over)
      - 0.797 (sign-off, final)
      - 62,399 cells and 13,144 diodes, fill and taps aside
+   * - r19
+     - r18's repaired global route, ``make route`` with the clock guide lift (3 threads), antenna rounds skipped
+     - first detailed route pass only
+     - not read
+     - not read
+     - not read
+     - none
+     - first pass clean; skew at ss on OpenRCX parasitics 0.457 to 0.482 ns against r18's 0.508 to 0.576
+     - not read
+     - not read
 
 Records
 -------

@@ -185,10 +185,37 @@ guides (summed box by box, pin cells included), and that of tile (2,0) 72
 um, all of it pin access; the other trunks were not read. A hook that
 lifts the clock tree's long guides from met1 and met2 to met3 and met4,
 keeping their course, was tried on r18's repaired global route: it lifted 5,030 um in 71 guides of 7 nets (the trunks and two
-region nets). A detailed route of that database with the hook, on 3
-threads beside r18, began its first pass at 68,300 violations against
-r18's 68,480; it had not finished when this record was written. The hook
-is not in the flow.
+region nets). Run r19 routed that database with the hook (``make route``
+on 3 threads, in a build folder of its own, with the antenna rounds
+after the detailed route skipped): its first pass ended clean, as r18's
+did (68,300 violations at the start against r18's 68,480). Both routed
+databases were then extracted with OpenRCX (the platform's rules, not
+sign-off's extractor) and read by the project's reports at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss, OpenRCX parasitics
+     - r18
+     - r19 (lifted guides)
+   * - Insertion, clk_s, clk_h, clk_q
+     - 3.31, 3.27, 3.29 ns
+     - 3.23, 3.20, 3.21 ns
+   * - Skew within each clock
+     - 0.540, 0.508, 0.576 ns
+     - 0.457, 0.425, 0.482 ns
+   * - Tree to the gates, clk_s
+     - 2.38 ns
+     - 2.31 ns
+   * - Cross-ratio endpoints over 0.6 ns
+     - 27 (worst 0.694 ns, clk_h to clk_q)
+     - none (worst 0.596 ns)
+
+OpenRCX reads r18's skew 0.11 ns below sign-off's parasitics (0.540
+against 0.651 ns on clk_s), so these say how much the lift gains, not
+what sign-off will read. The hook is in the flow from commit 1337564
+(``PRE_DETAIL_ROUTE_TCL``); no run has taken it through the antenna rounds
+or sign-off yet.
 
 What is next
 ------------

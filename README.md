@@ -63,7 +63,7 @@ on their typical-only Liberty and are estimates.
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r18 are recorded in [runs/](runs/index.rst), and the sign-off
+Runs r01 to r19 are recorded in [runs/](runs/index.rst), and the sign-off
 figures of run r18 in `runs/signoff.csv`, which `signoff run --record`
 writes.
 
@@ -103,8 +103,11 @@ last slew repair, whose run in the route repair's antenna step stopped
 with EST-0104; the flow now estimates parasitics after that step's diodes,
 so that the repair runs, which no full run has used yet. The clock tree
 misses skew by up to 0.053 ns at ss and its tree segment budget, and 54
-cross-ratio endpoints exceed 0.6 ns at ss: the trunks still run partly on
-met1 and met2 against the clock layer range (review finding T3). No
+cross-ratio endpoints exceed 0.6 ns at ss: the trunks still ran partly on
+met1 and met2 against the clock layer range (review finding T3). The flow
+now lifts the tree's long guides onto met3 and met4; on a route of r18's
+database with it (run r19, OpenRCX parasitics) skew fell by 0.08 to 0.09 ns
+and no cross-ratio endpoint missed, but no run has signed off with it yet. No
 post-route ECO step runs: the stage now routes only the changed nets, but
 its trials still met thousands of violations or shorts it could not
 clear, and reset pins without access points (review finding T6).

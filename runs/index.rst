@@ -209,6 +209,16 @@ something are listed below the table.
      - first pass clean; skew at ss on OpenRCX parasitics 0.457 to 0.482 ns against r18's 0.508 to 0.576
      - not read
      - not read
+   * - r20
+     - r18's database after the global route stage, ``make signoff-steps`` at 10321e4 (12 threads), so with the antenna step's slew repair running
+     - route repair and detailed route; not finished in its session
+     - +0.298 at global route after repair
+     - not read
+     - not read
+     - none
+     - first three passes clean (the first in 55 minutes against r18's 37); 159, 17 and 6 antenna nets after them
+     - not read
+     - not read (the antenna step's slew repair added 25 buffers)
 
 Records
 -------

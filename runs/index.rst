@@ -211,12 +211,12 @@ something are listed below the table.
      - not read
    * - r20
      - r18's database after the global route stage, ``make signoff-steps`` at 10321e4 (12 threads), so with the antenna step's slew repair running
-     - route repair and detailed route; not finished in its session
-     - +0.298 at global route after repair
-     - not read
-     - not read
+     - route repair, detailed route and whole sign-off
+     - +0.093 at sign-off; +0.298 at global route after repair
+     - 0 at sign-off
+     - +0.021 at ff, func and shift, at sign-off
      - none
-     - first three passes clean (the first in 55 minutes against r18's 37); 159, 17 and 6 antenna nets after them
+     - none (rule deck and routing check); LVS matched; no antenna net
      - not read
      - not read (the antenna step's slew repair added 25 buffers)
 

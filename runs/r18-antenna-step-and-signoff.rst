@@ -228,3 +228,21 @@ What is next
   used it yet).
 - The clock tree's long guides on met3 and met4, for the skew and the
   cross-ratio misses at ss.
+
+Run r20
+-------
+
+Run r20 started from r18's database after the global route stage, at
+commit 10321e4, so the antenna step's slew repair ran (25 buffers and 28
+resizes). Its detailed route took four passes, the first in 55 minutes
+against r18's 37, and left no antenna net (159, 17 and 6 after the first
+three passes). Sign-off ended SIGNOFF FAIL with 27 checks passed:
+``antenna`` failed only because nothing failed under its pending row, which
+is now removed, and ``electrical`` stayed open. Setup +0.093 ns at ss, hold
++0.021 ns at ff; 234 slew pins over at ss and 6 at tt (r18: 557 and 6);
+lane 1's SRAM dout1[5] over its capacitance limit at every corner (62.7 fF
+at ss); scan_in[1] unbuffered. The project's reports at ss: insertion
+3.48, 3.49 and 3.43 ns, skew 0.648, 0.658 and 0.650 ns, and 66 cross-ratio
+misses (59 from clk_h to clk_q, worst 0.807 ns). ``runs/signoff.csv`` is
+r20's --record. r20 had neither the scan input buffers nor the clock guide
+lift.

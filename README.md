@@ -19,18 +19,18 @@ tree on, on run r15's placed database, as its record says): eight SRAMs in
 the tiles of their lanes, logic and wiring in the channels and the gaps
 between them, the north-east notch empty. The detailed route is clean.
 
-The block is **not signed off**. In run r18 timing is met in both modes at
-every corner (setup +0.077 ns at ss, hold +0.026 ns at ff), and 27 of the
-sign-off command's checks pass with the pending list as it now stands,
-among them the rule deck, LVS, routing, gate-level simulation, clocks,
-power and IR. Two stay open under their pending rows: slew on 557 pins at
-ss and 6 at tt (402 of them antenna diodes put in after the last slew
-repair), capacitance on one SRAM output and one scan input without a
-buffer; and one antenna net, 0.1% over its ratio. The project's reports
-miss skew within each clock by about 0.05 ns at ss (0.65 ns against 0.6),
-the tree's segment budget, and 54 cross-ratio endpoints at ss; insertion
-delay passes. No post-route ECO step runs, and the outline is sized for
-38% utilization against 46%.
+The block is **not signed off**. In run r20 timing is met in both modes at
+every corner (setup +0.093 ns at ss, hold +0.021 ns at ff), no net breaks
+the antenna rule, and 28 of the sign-off command's checks pass with the
+pending list as it now stands, among them the rule deck, LVS, routing,
+gate-level simulation, clocks, power and IR. One stays open under its
+pending row: slew on 234 pins at ss and 6 at tt, capacitance on one SRAM
+output and one scan input without a buffer. The project's reports miss
+skew within each clock by up to 0.06 ns at ss, the tree's segment budget,
+and 66 cross-ratio endpoints at ss; insertion delay passes. No post-route
+ECO step runs, and the outline is sized for 38% utilization against 46%.
+Run r18's record holds r20 (runs/r18-antenna-step-and-signoff.rst); the
+table below gives r18's figures where r20's are not stated.
 
 ## Targets and results
 
@@ -63,8 +63,8 @@ on their typical-only Liberty and are estimates.
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r19 are recorded in [runs/](runs/index.rst), and the sign-off
-figures of run r18 in `runs/signoff.csv`, which `signoff run --record`
+Runs r01 to r20 are recorded in [runs/](runs/index.rst), and the sign-off
+figures of run r20 in `runs/signoff.csv`, which `signoff run --record`
 writes.
 
 ## RTL freeze

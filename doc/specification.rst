@@ -1084,6 +1084,28 @@ selected by a ``+test=NAME`` plusarg.
 
 A separate four-state simulation (Icarus) checks that no control output of the
 top is unknown after reset, and a scan shift simulation flushes all chains.
+
+Two mutants of sign-off's draw survive every run, and no test has been
+written that catches them. The reasoning below was worked by hand and not
+proved by a tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no run shows it
+   * - ``div_l`` of lane 0's capture stuck at 1 (``hrc_clocks``)
+     - The early sample then also loads at the clk_h edges. A word still
+       takes the sample loaded at the clk_s edge before it, unless the
+       capture enable is low at that edge and high at the next. The enable
+       is a clk_h register, so it cannot change between those two edges.
+   * - ``clear`` of lane 0's FIR valid bits stuck at 0 (``hrc_fdfir``)
+     - The two valid bits then empty one edge at a time. The rotator and the
+       estimator see the difference only if ``clear`` lasts two clk_s edges
+       or fewer. CTRL.DP_RESET stays set for at least two clk_h cycles,
+       because the AXI slave takes no new write until the previous write's
+       response has been accepted, so ``clear`` lasts at least four.
 The targets are measured as follows.
 
 .. list-table::

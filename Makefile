@@ -119,6 +119,9 @@ power-sources:
 cts: place
 	$(ORFS) cts
 
+.PHONY: FORCE
+FORCE:
+
 .PHONY: grt route eco finish views write-views signoff signoff-run signoff-reports route-repair
 # timing repair on global-route parasitics, before the detailed route
 # Each step is a session with one corner and one mode (flow/route_repair.tcl):
@@ -177,29 +180,37 @@ route: route-repair
 # Each step is a session with one corner and one mode, because several
 # loaded together mix their clock latencies, and a session that finds
 # nothing to repair leaves the database as it was. Steps are
-# corner:SDC:margin; setup is repaired at ss, hold at ff and tt.
-# No step runs in make signoff: each costs more than the route it repairs.
-# The incremental global route ended by destroying every net's wires, so
-# the detailed route after it routed the whole block (run r13: 71,569
-# violations in its first pass, 42 iterations, and again after the antenna
-# repair). flow/eco.tcl now keeps the wires of unchanged nets and routes
-# only the changed ones, but after r13's 821 cell changes on r12's routed
-# database that route still began at 43,051 violations and stopped three
-# times on reset pins without access points (DRT-1231), so timing is
-# repaired before the detailed route instead (route-repair). The steps
-# stand ready:
-#   ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.03 ff:constraints/shift.sdc:0.03
-#   tt:flow/flow.sdc:0.03 tt:constraints/shift.sdc:0.03
+# corner:SDC:margin. The setup step at ss also repairs slew and
+# capacitance, and puts repeaters on clock nets whose loads see too slow
+# a slew; hold is repaired at ff. flow/eco.tcl keeps the wires of every
+# net away from the changes and routes only the changed nets and those
+# beside them. The stage starts from the routed database as the route
+# stage wrote it, so a change to the steps or the script repairs afresh.
+# No step runs in make signoff: on r12's and r21's routed databases the
+# ECO's detailed route stopped again and again on reset pins of kept nets
+# without access points (DRT-1231), each stop costing a new pin access
+# and route, so setup, slew and hold are repaired before the detailed
+# route instead (route-repair). The steps stand ready:
+#   ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
 ECO_STAMP = $(RESULTS)/5_4_eco.done
+ECO_BASE = $(RESULTS)/5_route.pre_eco.odb
 ECO_STEPS =
+ECO_STEP_LIST = $(INPUTS)/eco_steps
 ECO_LOG = $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log
 # the flow's list of cells that repair must not use, the platform's with ours
 DONT_USE_CELLS = $(shell $(ORFS) print-DONT_USE_CELLS 2>/dev/null | sed -n 's/^DONT_USE_CELLS: //p')
 eco: route
 	$(MAKE) --no-print-directory $(ECO_STAMP)
 
-$(ECO_STAMP): $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.pre_eco.odb
+$(ECO_STEP_LIST): FORCE
+	@mkdir -p $(INPUTS)
+	@echo "$(strip $(ECO_STEPS))" | cmp -s - $@ || echo "$(strip $(ECO_STEPS))" > $@
+
+$(ECO_STAMP): $(RESULTS)/5_route.odb $(INPUTS)/flow/eco.tcl $(ECO_STEP_LIST)
+	if [ ! -f $(ECO_BASE) ] || [ ! -f $@ ] || [ $(RESULTS)/5_route.odb -nt $@ ]; then \
+	  cp $(RESULTS)/5_route.odb $(ECO_BASE); \
+	fi
+	cp $(ECO_BASE) $(RESULTS)/5_route.odb
 	echo "eco: steps: $(or $(strip $(ECO_STEPS)),none)" > $(ECO_LOG)
 	for step in $(ECO_STEPS); do \
 	  corner=$${step%%:*}; rest=$${step#*:}; \

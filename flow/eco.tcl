@@ -73,8 +73,15 @@ proc worst {} {
   return [sta::worst_slack [expr {$check eq "setup" ? "-max" : "-min"}]]
 }
 set before [worst]
-puts "eco: $check at $corner with [file tail $::env(ECO_SDC)], worst slack [format %.3f $before] ns before"
-if { $before >= $margin } {
+# Case analysis makes the scan_mode nets constants, which slew repair
+# passes over, and sign-off still judges their slew.
+set case_mode [expr {[file tail $::env(ECO_SDC)] eq "shift.sdc" ? 1 : 0}]
+unset_case_analysis [get_ports scan_mode]
+set electrical [expr {$check eq "setup" ? [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] : 0}]
+set_case_analysis $case_mode [get_ports scan_mode]
+puts "eco: $check at $corner with [file tail $::env(ECO_SDC)], worst slack [format %.3f $before] ns before,\
+      $electrical slew and capacitance pins over"
+if { $before >= $margin && $electrical == 0 } {
   puts "eco: nothing to repair, the database is left as it was"
   exit 0
 }
@@ -130,9 +137,58 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -start_incremental
 if { $check eq "setup" } {
-  # slew and capacitance on the extracted wires first
+  # clock repeaters
+  # Slew repair leaves clock nets alone, and the trunks to the far tiles
+  # run over 2 mm from their buffers beside the mux (region buffer inputs
+  # at 0.99 ns at ss against 0.75, run r21). A clock buffer whose loads
+  # exceed 0.7 ns gets a repeater of its own cell at the centre of its
+  # loads, where the net branches.
+  set repeaters {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set worst 0.0
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" } {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if { $loads == 0 || $worst <= 0.7 } {
+      continue
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $loads}]] [ord::dbu_to_microns [expr {$sum_y / $loads}]]]
+    puts "eco: clock net [$net getName], loads at [format %.3f $worst] ns, repeater at $location"
+    lappend repeaters [list [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+      [[[$driver getInst] getMaster] getName] $location]
+  }
+  foreach repeater $repeaters {
+    lassign $repeater driver_pin cell location
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $driver_pin] -location $location \
+      -buffer_name u_clock_repeater -net_name clock_repeater
+  }
+  puts "eco: [llength $repeaters] clock repeaters"
+
+  # slew and capacitance on the extracted wires
+  unset_case_analysis [get_ports scan_mode]
   repair_design -verbose
-  repair_timing -setup -setup_margin $margin -skip_gate_cloning -verbose
+  set_case_analysis $case_mode [get_ports scan_mode]
+  if { [worst] < $margin } {
+    repair_timing -setup -setup_margin $margin -skip_gate_cloning -verbose
+  }
 } else {
   repair_timing -hold -hold_margin $margin -verbose
 }
@@ -209,6 +265,88 @@ foreach net [$block getNets] {
     incr ripped
   }
 }
+
+# kept wires beside the changes
+# A kept wire that crosses a new or resized cell shorts with its pins, and
+# the router cannot move a net that has no guides: r12's hold step ended
+# with 36 shorts between rerouted and kept nets. Every net with a wire or
+# via on li1 to met2 within 1 um of a changed cell is routed again in its
+# own guides. The changed cells are hashed into 20 um buckets.
+set near_margin [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
+set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+set changed_boxes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $near_margin}] [expr {[$box yMin] - $near_margin}] \
+    [expr {[$box xMax] + $near_margin}] [expr {[$box yMax] + $near_margin}]]
+  for {set bx [expr {[lindex $area 0] / $bucket}]} {$bx <= [lindex $area 2] / $bucket} {incr bx} {
+    for {set by [expr {[lindex $area 1] / $bucket}]} {$by <= [lindex $area 3] / $bucket} {incr by} {
+      dict lappend changed_boxes $bx,$by $area
+    }
+  }
+}
+proc near_change {shape} {
+  global changed_boxes bucket
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if { ![dict exists $changed_boxes $bx,$by] } {
+        continue
+      }
+      foreach area [dict get $changed_boxes $bx,$by] {
+        lassign $area ax0 ay0 ax1 ay1
+        if { $x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set low_layers {li1 met1 met2 mcon via}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set near 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set hit 0
+  odb::dbWirePathItr_begin $path_iterator [$net getWire]
+  while { !$hit && [odb::dbWirePathItr_getNextPath $path_iterator $path] } {
+    while { [odb::dbWirePathItr_getNextShape $path_iterator $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer in $low_layers && [near_change $shape] } {
+        set hit 1
+        break
+      }
+    }
+  }
+  if { $hit } {
+    odb::dbWire_destroy [$net getWire]
+    incr near
+    incr ripped
+  }
+}
+puts "eco: $near kept nets with wires beside a changed cell"
+
 pin_access
 set moved_access 0
 dict for {pin points} [access_points] {

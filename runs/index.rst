@@ -219,6 +219,16 @@ something are listed below the table.
      - none (rule deck and routing check); LVS matched; no antenna net
      - not read
      - not read (the antenna step's slew repair added 25 buffers)
+   * - r21
+     - empty build folder, ``make signoff-steps`` at 4fc8ad2 (12 threads), with the scan input buffers, the antenna step's slew repair and the clock guide lift
+     - whole flow and whole sign-off
+     - -0.064 at sign-off (2 endpoints); +0.200 at global route after repair
+     - -0.101 at sign-off
+     - +0.024 at ff, at sign-off
+     - none
+     - none (rule deck and routing check); LVS matched; 1 antenna net
+     - 0.799 (sign-off, final)
+     - 53,210 synthesized
 
 Records
 -------
@@ -238,3 +248,4 @@ Records
 - `r15-repair-before-route.rst <r15-repair-before-route.rst>`_: timing repair on global-route parasitics before the detailed route, the four-region clock tree routed, why post-route routes rerouted everything, and where the remaining misses come from
 - `r16-gate-enables-and-clock-guides.rst <r16-gate-enables-and-clock-guides.rst>`_: runs r16 and r17, the clk_h gate-enable multicycle, why the trunks leave met3 and met4, SRAM pin buffers and clock tree guides that crossed the SRAMs
 - `r18-antenna-step-and-signoff.rst <r18-antenna-step-and-signoff.rst>`_: an antenna step on the final global routes, a 68-minute detailed route, and a sign-off with timing met and slew, one antenna net and the clock skew still open
+- `r21-full-run-and-eco-trials.rst <r21-full-run-and-eco-trials.rst>`_: the whole flow from an empty build folder with the scan input buffers, the antenna step's slew repair and the clock guide lift, its sign-off, the SRAM pin nets after route repair, and post-route ECO trials on its routed database

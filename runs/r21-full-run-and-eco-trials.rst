@@ -1,0 +1,148 @@
+r21: the whole flow from an empty build folder, and post-route ECO trials
+=========================================================================
+
+Run r21 is ``make signoff-steps`` on an empty build folder at commit
+4fc8ad2, with 12 threads. It is the first run from synthesis on that
+carries the three changes that runs r18 to r20 tried one at a time: a
+buffer at every scan input (b7cff62), the route repair's antenna step
+with its slew repair running (1eaed1d), and the lift of the clock tree's
+long guides onto met3 and met4 (1337564).
+
+The run took 3 h 22 min: synthesis and placement 29 minutes, the clock
+tree 4, the global route and its repair 21, the detailed route with its
+antenna rounds 2 h and the sign-off steps 28 minutes.
+
+Route repair and detailed route
+-------------------------------
+
+The route repair's lines::
+
+    route repair: setup at ss with flow.sdc, worst slack -0.472 ns on global-route parasitics, margin 0.4 ns; 150 setup endpoints, 7858 slew and 4 capacitance pins over
+    route repair: worst slack 0.331 ns after; 0 setup endpoints, 18 slew and 3 capacitance pins over
+    ...
+    route repair: antenna, 308 nets over the rule on the final global routes, ratio margin 50%
+    route repair: antenna, 108 slew and 2 capacitance pins over after the diodes
+    route repair: antenna, 3 nets over the rule after; worst setup slack 0.200 ns, 3 slew and 3 capacitance pins over
+
+The first detailed route pass took 68 minutes (39 iterations, the last 25
+of them on one violation). The three antenna rounds after it found 170, 19
+and 7 nets and inserted 270, 27 and 17 diodes, and each following pass
+ended clean. The flow does not check the last pass.
+
+Sign-off
+--------
+
+``signoff run --record`` ended SIGNOFF FAIL with 26 checks passed, two
+failed and one open::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net2672 on met3 at _65294_/A (ratio 861.92, at most 400.00)
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 358 pins over; worst u_clock_region_0_0_1/A 0.9948 ns (at most 0.75)
+    FAIL  slack        44 of 45 items passed
+            fail setup/func/ss_100C_1v60: -0.064489 ns (at least 0), gen_lane[5].u_bank.tap_active[2]$_DFF_PN0_/Q to gen_lane[5].u_fdfir.partial_q[7]$_DFF_PN0_/D; 2 of 16694 endpoints miss, by 0.101 ns in all
+
+The rule deck, LVS, routing, gate-level simulation, equivalence, clocks,
+power and IR drop pass, and so do the reset check and the scan flush of
+all eight chains. The floorplan check fails on utilization (37.8% against
+46%), as in every run since r11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r20
+     - r21
+   * - Setup at ss, mode func
+     - +0.093 ns
+     - -0.064 ns on 2 endpoints
+   * - Hold at ff
+     - +0.021 ns
+     - +0.024 ns
+   * - Slew pins over 0.75 ns at ss (of them diode pins)
+     - 234
+     - 358 (247)
+   * - Slew pins over at tt
+     - 6
+     - 0
+   * - SRAM output over its capacitance limit
+     - lane 1's dout1[5], 62.7 fF
+     - none
+   * - Scan inputs without a buffer
+     - 1
+     - 0
+   * - Antenna nets
+     - 0
+     - 1
+   * - Worst slew at the region buffers of tile (0,0)
+     - 1.37 ns
+     - 0.995 ns
+   * - Skew within clk_s, clk_h, clk_q at ss
+     - 0.648, 0.658, 0.650 ns
+     - 0.560, 0.565, 0.699 ns
+   * - Insertion delay of clk_s, clk_h, clk_q at ss
+     - 3.48, 3.49, 3.43 ns
+     - 3.407, 3.408, 3.505 ns
+   * - Cross-ratio endpoints over 0.6 ns at ss
+     - 66 (worst 0.807 ns)
+     - 57 (worst 0.724 ns)
+
+The clock guide lift took clk_s and clk_h within the skew limit, and the
+region buffers of tile (0,0) from 1.37 to 0.995 ns, but the trunks of
+tiles (0,0) and (1,0) still run more than 2 mm from their buffers beside
+the mux and break the slew limit at their far ends. clk_q now misses its
+insertion limit by 5 ps on eight of lane 4's read_word registers, and its
+skew on one sink. 31 of the 57 cross-ratio misses are launched by a single
+register, u_axil.gain_shift[4], whose clock arrives late against the
+estimator's clk_q registers that it feeds.
+
+The antenna net is a net of a route repair repeater (a buf_12) that runs
+to lane 7's capture registers, where its four diodes stand, and on to two
+buffers 375 um east, which have none. The setup miss is new: r20 met setup
+on the same repair, and the route repair's last figure was +0.200 ns on
+global-route parasitics after the antenna step's diodes.
+
+SRAM pin nets
+-------------
+
+The SRAM output that broke its capacitance limit in r20 was read on r21's
+database after the route repair. All 696 SRAM signal pins had a buffer of
+their own after the clock tree step, but after the repair 22 pin nets had
+more than their buffer on them. On some outputs the repair had put a
+chain of up to five repeaters between the SRAM pin and its buffer, 30 um
+away, because the global route of that short net ran a detour of 150 to
+200 um around the SRAM's pin edge, where the output pins stand on met4.
+On the SRAMs beside the die edge, the pins on the outer side reach their
+buffers 150 to 210 um away around the macro's corner, and carry up to 11
+diodes. In r21 none of them broke a limit at sign-off.
+
+ECO trials
+----------
+
+The ECO stage (``flow/eco.tcl``) was tried on copies of r21's routed
+database, in two ways changed from the stage as it stood:
+
+- Every net with a wire or via on li1 to met2 within 1 um of a changed
+  cell is routed again in its own guides, because kept wires that cross a
+  changed cell cannot be moved by the router.
+- The setup step repairs slew and capacitance even when setup is met, and
+  it puts a repeater of the driver's cell at the centre of the loads of
+  every clock buffer whose loads see more than 0.7 ns.
+
+Both were started with the setup step at ss (margin 0.05 ns), one without
+the clock repeaters on 3 threads and one with them on 4::
+
+    eco: setup at ss with flow.sdc, worst slack -0.064 ns before, 358 slew and capacitance pins over
+    eco: 273 kept nets with wires beside a changed cell
+    eco: 23 cells new, resized or moved, 36 kept pins with new access points, 359 nets to route again
+
+    eco: clock net clock_trunk_0_0, loads at 0.995 ns, repeater at 445.752 373.477
+    eco: 4 clock repeaters
+    eco: 26 cells new, resized or moved, 32 kept pins with new access points, 420 nets to route again
+
+The setup repair reached +0.158 ns on its estimates, and slew repair fixed
+39 nets with 19 resized cells and 2 buffers. The first trial's detailed
+route began at 8,589 violations and came down to 3,053 in three
+iterations, and then stopped on a reset pin of a kept net without an access
+point (DRT-1231), as r12's trials did; each such stop routes again from
+pin access.

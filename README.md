@@ -14,57 +14,58 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![Routed block](doc/routed.png)
 
-The routed block of run r18 (the steps of `make signoff` from the clock
-tree on, on run r15's placed database, as its record says): eight SRAMs in
-the tiles of their lanes, logic and wiring in the channels and the gaps
-between them, the north-east notch empty. The detailed route is clean.
+The routed block of run r21 (`make signoff-steps` from an empty build
+folder): eight SRAMs in the tiles of their lanes, logic and wiring in the
+channels and the gaps between them, the north-east notch empty. The
+detailed route is clean.
 
-The block is **not signed off**. In run r20 timing is met in both modes at
-every corner (setup +0.093 ns at ss, hold +0.021 ns at ff), no net breaks
-the antenna rule, and 28 of the sign-off command's checks pass with the
-pending list as it now stands, among them the rule deck, LVS, routing,
-gate-level simulation, clocks, power and IR. One stays open under its
-pending row: slew on 234 pins at ss and 6 at tt, capacitance on one SRAM
-output and one scan input without a buffer. The project's reports miss
-skew within each clock by up to 0.06 ns at ss, the tree's segment budget,
-and 66 cross-ratio endpoints at ss; insertion delay passes. No post-route
-ECO step runs, and the outline is sized for 38% utilization against 46%.
-Run r18's record holds r20 (runs/r18-antenna-step-and-signoff.rst); the
-table below gives r18's figures where r20's are not stated.
+The block is **not signed off**. Run r21 built the whole flow from an empty
+build folder, and 26 of the sign-off command's checks pass, among them the
+rule deck, LVS, routing, gate-level simulation, equivalence, clocks, power
+and IR. Three fail under their pending rows: setup in mode func at ss by
+0.064 ns on 2 endpoints (hold passes at +0.024 ns), one antenna net, and
+slew on 358 pins at ss, 247 of them antenna diodes and the worst at the far
+end of the two longest clock trunks. The project's reports miss clk_q's
+skew (0.699 ns) and insertion delay (3.505 ns) at ss, the tree's segment
+budget, and 57 cross-ratio endpoints at ss, 31 of them from one register.
+No post-route ECO step runs in `make signoff`: trials on r21's routed
+database stopped on reset pins without access points. The outline is
+sized for 38% utilization against 46%. The record is
+runs/r21-full-run-and-eco-trials.rst.
 
 ## Targets and results
 
-Figures of run r18 come from `make signoff-steps` (`signoff run --record` and the
+Figures of runs r18 and r21 come from `make signoff-steps` (`signoff run --record` and the
 project's reports) on extracted parasitics; figures through the SRAMs rest
 on their typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | +0.077 ns (r15: -0.607 ns, before the clk_h gate-enable multicycle); +0.302 ns on global-route parasitics after the route-repair stage | r18 |
-| Setup at ss_100C_1v60, mode shift | closed | met | r18 |
-| Hold at ff_n40C_1v95, mode func | closed | +0.026 ns, and met at tt | r18 |
-| Hold at ff_n40C_1v95, mode shift | closed | +0.026 ns, and met at tt (r15: -0.027 ns) | r18 |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.48, 3.49, 3.43 ns at ss on the sign-off parasitics; the tree to the gates takes 2.56 ns against its 1.9 ns budget | r18, clock report |
-| Skew within a domain | at most 0.6 ns | 0.651, 0.653, 0.650 ns at ss; at ff within the limit, sign-off parasitics | r18, clock report |
-| Skew on cross-ratio paths | at most 0.6 ns | 54 endpoints over at ss (50 from clk_h to clk_q, worst 0.798 ns; 4 from clk_s to clk_h, worst 0.644 ns); all within at ff, sign-off parasitics | r18, cross-ratio report |
-| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r18 (`make floorplan-check`), r11 |
+| Setup at ss_100C_1v60, mode func | closed | -0.064 ns on 2 endpoints (r18: +0.077 ns; r15: -0.607 ns, before the clk_h gate-enable multicycle); +0.200 ns on global-route parasitics after the route-repair stage | r21 |
+| Setup at ss_100C_1v60, mode shift | closed | met | r21 |
+| Hold at ff_n40C_1v95, mode func | closed | met (both modes' worst, +0.024 ns, is in mode shift), and met at tt | r21 |
+| Hold at ff_n40C_1v95, mode shift | closed | +0.024 ns, and met at tt (r15: -0.027 ns) | r21 |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.407, 3.408, 3.505 ns at ss on the sign-off parasitics (clk_q over on 8 registers); the tree to the gates takes 2.44 to 2.51 ns against its 1.9 ns budget | r21, clock report |
+| Skew within a domain | at most 0.6 ns | 0.560, 0.565, 0.699 ns at ss (clk_q over at one sink); at ff within the limit, sign-off parasitics | r21, clock report |
+| Skew on cross-ratio paths | at most 0.6 ns | 57 endpoints over at ss, worst 0.724 ns (31 from clk_h to clk_q, all launched by u_axil.gain_shift[4]; 15 from clk_q to clk_h; 10 from clk_s to clk_h; 1 from clk_h to clk_s); all within at ff, sign-off parasitics | r21, cross-ratio report |
+| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r21 (`make floorplan-check`), r11 |
 | Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
 | Static IR drop per rail | at most 2% | 0.24% on VDD and VSS, an estimate (SRAM power from its Liberty), at 99.2 mW | r18 |
 | Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18 |
-| Detailed route | no violation | none (routing check and the kit's rule deck) | r14, r15, r18 |
-| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18 |
-| Antenna rule | no net over | 1 net on met3 into a scan data input (2,950.75 against 2,947.76) | r18 |
-| Slew and capacitance | within the Liberty and SDC limits | 557 pins over 0.75 ns at ss and 6 at tt (worst 1.37 ns, the region buffers of tile (0,0); 402 are antenna diode pins), 1 SRAM dout1 pin over capacitance (28.6 fF against 27.6) | r18 |
+| Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18, r21 |
+| Detailed route | no violation | none (routing check and the kit's rule deck) | r14, r15, r18, r21 |
+| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18, r21 |
+| Antenna rule | no net over | 1 net on met3 (861.92 against 400), a route repair repeater's net (r20: none) | r21 |
+| Slew and capacitance | within the Liberty and SDC limits | 358 pins over 0.75 ns at ss, none at tt (worst 0.995 ns, the region buffers of tile (0,0); 247 are antenna diode pins); capacitance and port buffers pass | r21 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r20 are recorded in [runs/](runs/index.rst), and the sign-off
-figures of run r20 in `runs/signoff.csv`, which `signoff run --record`
+Runs r01 to r21 are recorded in [runs/](runs/index.rst), and the sign-off
+figures of run r21 in `runs/signoff.csv`, which `signoff run --record`
 writes.
 
 ## RTL freeze
@@ -91,27 +92,25 @@ the full-size RTL, now frozen; the self-checking bench with its mutant and
 coverage bars, and coverage in CI; the constraints for modes func and shift;
 the L-shaped floorplan with its empty notch, SRAM placement, pin order,
 power grid and scan chains; the hand-built clock tree; a complete `make
-signoff` from an empty build folder (r15) whose route passes the rule deck,
-LVS and the routing check; timing in both modes at every corner (r18),
-repaired on global-route parasitics before the detailed route.
+signoff-steps` from an empty build folder (r21) whose route passes the rule
+deck, LVS and the routing check, with every scan input buffered and no
+SRAM output or port over its limits; hold in both modes at every corner.
 
-Open, each with its figure in `signoff/pending` (run r18): slew on 557 pins
-at ss and 6 at tt, capacitance on one SRAM output, one scan input with no
-buffer, and one antenna net 0.1% over its ratio. Most of the slew misses
-are antenna diodes on long repeater nets across the SRAMs, put in after the
-last slew repair, whose run in the route repair's antenna step stopped
-with EST-0104; the flow now estimates parasitics after that step's diodes,
-so that the repair runs, which no full run has used yet. The clock tree
-misses skew by up to 0.053 ns at ss and its tree segment budget, and 54
-cross-ratio endpoints exceed 0.6 ns at ss: the trunks still ran partly on
-met1 and met2 against the clock layer range (review finding T3). The flow
-now lifts the tree's long guides onto met3 and met4; on a route of r18's
-database with it (run r19, OpenRCX parasitics) skew fell by 0.08 to 0.09 ns
-and no cross-ratio endpoint missed, but no run has signed off with it yet. No
-post-route ECO step runs: the stage now routes only the changed nets, but
-its trials still met thousands of violations or shorts it could not
-clear, and reset pins without access points (review finding T6).
-Starting utilization is 37.8% against 46%.
+Open, each with its figure in `signoff/pending` (run r21): setup at ss by
+0.064 ns on 2 endpoints (r18 and r20 met it without the scan input
+buffers and the clock guide lift), one antenna net on a route repair repeater's net, and
+slew on 358 pins at ss. The worst slew misses are at the far ends of the
+clock trunks of tiles (0,0) and (1,0), which run over 2 mm from their
+buffers beside the mux, and most of the others are antenna diodes on long
+repeater nets. The clock guide lift brought clk_s and clk_h within the skew
+limit, but clk_q misses skew by 0.1 ns and insertion delay by 5 ps at ss,
+the tree misses its segment budget, and 57 cross-ratio endpoints exceed
+0.6 ns at ss (review finding T3). No post-route ECO step runs in `make
+signoff` (review finding T6). `flow/eco.tcl` now also routes again the
+kept nets beside each change, repairs slew with setup, and puts repeaters
+on the long clock trunks, but its trials on r21's routed database stopped
+on reset pins without access points before their detailed route was
+clean. Starting utilization is 37.8% against 46%.
 
 ## Building and testing
 

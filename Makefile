@@ -181,8 +181,7 @@ route: route-repair
 # loaded together mix their clock latencies, and a session that finds
 # nothing to repair leaves the database as it was. Steps are
 # corner:SDC:margin. The setup step at ss also repairs slew and
-# capacitance, and puts repeaters on clock nets whose loads see too slow
-# a slew; hold is repaired at ff. flow/eco.tcl keeps the wires of every
+# capacitance; hold is repaired at ff. flow/eco.tcl keeps the wires of every
 # net away from the changes and routes only the changed nets and those
 # beside them. The stage starts from the routed database as the route
 # stage wrote it, so a change to the steps or the script repairs afresh.

@@ -260,7 +260,16 @@ proposed but not yet made.
        0.457, 0.425 and 0.482 ns against r18's 0.540, 0.508 and 0.576 ns on
        the same extractor, with no cross-ratio miss against 27. Sign-off's
        parasitics read r18 0.11 ns higher, so the finding stays open until
-       a run signs off with the hook.
+       a run signs off with the hook. Run r21, the whole flow with the
+       hook, on the sign-off parasitics at ss: skew 0.560, 0.565 and
+       0.699 ns, so clk_s and clk_h now pass; insertion 3.407, 3.408 and
+       3.505 ns, clk_q over by 5 ps on eight registers; 57 cross-ratio
+       misses (worst 0.724 ns), 31 of them launched by one clk_h register;
+       the region buffers of tile (0,0) at 0.995 ns of slew and those of
+       tile (1,0) at 0.78 ns. A repeater at the region centre of the five
+       tiles beyond 1 mm raised the balance target at the clock tree step
+       from 3.18 to 3.52 ns, so a wide-wire rule on the trunks is still the
+       fix to try.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5
@@ -309,5 +318,10 @@ proposed but not yet made.
        hold at ff and tt are repaired on global-route parasitics before
        the detailed route instead (``flow/route_repair.tcl``, run r15).
        Open: guides kept on the nets near the changes, so that the router
-       can move them, and the reset pins' access.
+       can move them, and the reset pins' access. The stage now routes
+       again every kept net with a wire within 1 um of a changed cell (273
+       nets for 23 changes on r21's routed database), but its trials there
+       still stopped on DRT-1231 on reset pins of kept nets, each stop
+       costing a new pin access and route, so the reset pins' access
+       stays open (run r21).
      - ECO log of run r13; sign-off of run r14

@@ -137,51 +137,6 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -start_incremental
 if { $check eq "setup" } {
-  # clock repeaters
-  # Slew repair leaves clock nets alone, and the trunks to the far tiles
-  # run over 2 mm from their buffers beside the mux (region buffer inputs
-  # at 0.99 ns at ss against 0.75, run r21). A clock buffer whose loads
-  # exceed 0.7 ns gets a repeater of its own cell at the centre of its
-  # loads, where the net branches.
-  set repeaters {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-    set worst 0.0
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" } {
-        continue
-      }
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr loads
-    }
-    if { $loads == 0 || $worst <= 0.7 } {
-      continue
-    }
-    set location [list [ord::dbu_to_microns [expr {$sum_x / $loads}]] [ord::dbu_to_microns [expr {$sum_y / $loads}]]]
-    puts "eco: clock net [$net getName], loads at [format %.3f $worst] ns, repeater at $location"
-    lappend repeaters [list [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
-      [[[$driver getInst] getMaster] getName] $location]
-  }
-  foreach repeater $repeaters {
-    lassign $repeater driver_pin cell location
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $driver_pin] -location $location \
-      -buffer_name u_clock_repeater -net_name clock_repeater
-  }
-  puts "eco: [llength $repeaters] clock repeaters"
-
   # slew and capacitance on the extracted wires
   unset_case_analysis [get_ports scan_mode]
   repair_design -verbose

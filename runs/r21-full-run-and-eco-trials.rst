@@ -116,21 +116,34 @@ On the SRAMs beside the die edge, the pins on the outer side reach their
 buffers 150 to 210 um away around the macro's corner, and carry up to 11
 diodes. In r21 none of them broke a limit at sign-off.
 
+Trunk repeaters
+---------------
+
+A repeater at the centre of each tile's region buffers, for the five tiles
+whose regions lie more than 1 mm from their trunk buffer, was tried at the
+clock tree step on r21's placed database. It raised the clock balance
+target from 3.180 to 3.522 ns on placement parasitics (2,290 delay cells
+against 1,764), because the repeated tiles became the latest and every
+other register is padded to them. The same repeater on tile (0,0) had
+added 0.37 ns there on the CI placement (review finding T3), so it was not
+taken, and the ECO trial below that also put repeaters on four trunks was
+not carried on.
+
 ECO trials
 ----------
 
 The ECO stage (``flow/eco.tcl``) was tried on copies of r21's routed
-database, in two ways changed from the stage as it stood:
+database, with two changes to the stage as it stood:
 
 - Every net with a wire or via on li1 to met2 within 1 um of a changed
   cell is routed again in its own guides, because kept wires that cross a
   changed cell cannot be moved by the router.
-- The setup step repairs slew and capacitance even when setup is met, and
-  it puts a repeater of the driver's cell at the centre of the loads of
-  every clock buffer whose loads see more than 0.7 ns.
+- The setup step repairs slew and capacitance even when setup is met, with
+  the case analysis on scan_mode lifted, as the route repair does.
 
-Both were started with the setup step at ss (margin 0.05 ns), one without
-the clock repeaters on 3 threads and one with them on 4::
+Both trials ran the setup step at ss (margin 0.05 ns), the first on 3
+threads and the second on 4 with a repeater on each clock trunk whose
+loads saw more than 0.7 ns::
 
     eco: setup at ss with flow.sdc, worst slack -0.064 ns before, 358 slew and capacitance pins over
     eco: 273 kept nets with wires beside a changed cell
@@ -140,9 +153,13 @@ the clock repeaters on 3 threads and one with them on 4::
     eco: 4 clock repeaters
     eco: 26 cells new, resized or moved, 32 kept pins with new access points, 420 nets to route again
 
-The setup repair reached +0.158 ns on its estimates, and slew repair fixed
-39 nets with 19 resized cells and 2 buffers. The first trial's detailed
-route began at 8,589 violations and came down to 3,053 in three
-iterations, and then stopped on a reset pin of a kept net without an access
-point (DRT-1231), as r12's trials did; each such stop routes again from
-pin access.
+Slew repair fixed 39 nets with 19 resized cells and 2 buffers, and the
+setup repair reached +0.158 ns on its estimates. Both detailed routes
+then stopped on reset pins of kept nets without an access point
+(DRT-1231), as r12's trials did: the first began at 8,589 violations, came
+down to 3,053 in three iterations and stopped on
+gen_lane[4].u_bank.tap_active[16], after an earlier stop on
+u_halfband.odd_i[20], where the second trial stopped too. Each stop costs
+a new pin access and route, about 15 minutes on 3 threads. Neither trial
+reached a clean route in the session, so no ECO step runs in ``make
+signoff``, and the clock repeaters were taken out of the script again.

@@ -107,10 +107,9 @@ limit, but clk_q misses skew by 0.1 ns and insertion delay by 5 ps at ss,
 the tree misses its segment budget, and 57 cross-ratio endpoints exceed
 0.6 ns at ss (review finding T3). No post-route ECO step runs in `make
 signoff` (review finding T6). `flow/eco.tcl` now also routes again the
-kept nets beside each change, repairs slew with setup, and puts repeaters
-on the long clock trunks, but its trials on r21's routed database stopped
-on reset pins without access points before their detailed route was
-clean. Starting utilization is 37.8% against 46%.
+kept nets beside each change and repairs slew with setup, but its trials
+on r21's routed database stopped on reset pins without access points
+before their detailed route was clean. Starting utilization is 37.8% against 46%.
 
 ## Building and testing
 

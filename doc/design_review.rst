@@ -323,5 +323,8 @@ proposed but not yet made.
        nets for 23 changes on r21's routed database), but its trials there
        still stopped on DRT-1231 on reset pins of kept nets, each stop
        costing a new pin access and route, so the reset pins' access
-       stays open (run r21).
+       stays open (run r21). A route of two nets with a wide-wire rule and
+       no cell change stopped on the same pin, an sdfrtp RESET_B beside a
+       tap cell that ``pin_access`` alone gives three access points, so
+       the stop comes from repairing kept wires, not from the changes.
      - ECO log of run r13; sign-off of run r14

@@ -161,5 +161,20 @@ down to 3,053 in three iterations and stopped on
 gen_lane[4].u_bank.tap_active[16], after an earlier stop on
 u_halfband.odd_i[20], where the second trial stopped too. Each stop costs
 a new pin access and route, about 15 minutes on 3 threads. Neither trial
-reached a clean route in the session, so no ECO step runs in ``make
-signoff``, and the clock repeaters were taken out of the script again.
+reached a clean route before it was stopped, so no ECO step runs in
+``make signoff``, and the clock repeaters were taken out of the script
+again.
+
+DRT-1231 does not come from the ECO's cell changes. A third trial changed
+no cell: it gave the trunk nets of tiles (0,0) and (1,0) a wide-wire rule
+(0.6 um on met3 and met4), removed their wires and routed them again on
+r21's routed database. Its first iteration stopped on the same pin,
+u_halfband.odd_i[20]'s RESET_B, whether the other nets kept their guides
+or not, after about 160 violations around the wide nets. Read by
+``pin_access`` alone, that pin and gen_lane[4].u_bank.tap_active[16]'s
+have three access points each. Both are RESET_B pins of sdfrtp flops that
+abut a tap cell on their left, and both nets are reset nets with their
+wires kept. So the router fails on such a pin when it has to repair a kept
+net whose wires it did not route in that run, and the next step is to
+find which access it then looks for. The wide-wire trial gave no slew
+figure.

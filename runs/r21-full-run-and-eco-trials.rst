@@ -156,14 +156,18 @@ loads saw more than 0.7 ns::
 Slew repair fixed 39 nets with 19 resized cells and 2 buffers, and the
 setup repair reached +0.158 ns on its estimates. Both detailed routes
 then stopped on reset pins of kept nets without an access point
-(DRT-1231), as r12's trials did: the first began at 8,589 violations, came
-down to 3,053 in three iterations and stopped on
-gen_lane[4].u_bank.tap_active[16], after an earlier stop on
-u_halfband.odd_i[20], where the second trial stopped too. Each stop costs
-a new pin access and route, about 15 minutes on 3 threads. Neither trial
-reached a clean route before it was stopped, so no ECO step runs in
-``make signoff``, and the clock repeaters were taken out of the script
-again.
+(DRT-1231), as r12's trials did. The first stopped in its first
+iteration on u_halfband.odd_i[20], where the second trial stopped too.
+With that pin's net routed afresh, it began at 8,589 violations, came down
+to 3,053 in three iterations and stopped on
+gen_lane[4].u_bank.tap_active[16]. Each stop costs
+a new pin access and route, about 15 minutes on 3 threads. The first
+trial's third route then ran 42 iterations without a stop but stayed
+between 3,062 and 3,242 violations from its fourth iteration on, and it
+was stopped after an hour in all, before it wrote its violation report,
+so the kinds of violation were not read. Neither trial reached a clean
+route, so no ECO step runs in ``make signoff``, and the clock repeaters
+were taken out of the script again.
 
 DRT-1231 does not come from the ECO's cell changes. A third trial changed
 no cell: it gave the trunk nets of tiles (0,0) and (1,0) a wide-wire rule

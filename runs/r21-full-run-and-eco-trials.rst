@@ -182,3 +182,28 @@ wires kept. So the router fails on such a pin when it has to repair a kept
 net whose wires it did not route in that run, and the next step is to
 find which access it then looks for. The wide-wire trial gave no slew
 figure.
+
+Wide trunks
+-----------
+
+Review finding T3 names a wide-wire rule on the trunks as the fix to try
+for their slew. On a copy of r21's build folder from the global route stage
+on, the clock lift hook also gave the eight trunk nets a rule of 0.6 um
+width and 0.3 um spacing on met3 and met4, and ``make route`` ran with the
+antenna rounds skipped (12 threads). The detailed route went from 69,545
+violations after its first iteration to none in 47 minutes, about r21's
+pace, and OpenROAD then stopped with signal 11 while writing the routes to
+the database::
+
+    [INFO DRT-0180] Post processing.
+    Signal 11 received
+     2# odb::dbWireEncoder::newPath(odb::dbTechLayer*, odb::dbWireType, odb::dbTechLayerRule*) in /usr/local/bin/openroad.bin
+     3# drt::io::Writer::updateDbConn(odb::dbBlock*, odb::dbTech*, bool) in /usr/local/bin/openroad.bin
+
+The rule had layer rules for met3 and met4 only, while the trunks reach
+their pins on met1 and met2. That this caused the crash is a guess that
+was not tested, and no slew or skew figure came from the trial. The
+extraction that ``flow/eco.tcl`` runs (OpenRCX with the kit's via
+resistances) gave the same clock report on r21's routed database as
+sign-off's parasitics (insertion 3.407, 3.408 and 3.505 ns at ss), so a
+next trial can be judged without a whole sign-off run.

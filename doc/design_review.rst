@@ -269,7 +269,9 @@ proposed but not yet made.
        tile (1,0) at 0.78 ns. A repeater at the region centre of the five
        tiles beyond 1 mm raised the balance target at the clock tree step
        from 3.18 to 3.52 ns, so a wide-wire rule on the trunks is still the
-       fix to try.
+       fix to try. A first trial of it (0.6 um on met3 and met4) routed r21's
+       global route clean in 47 minutes, and OpenROAD then crashed writing
+       the routes, so it gave no figure.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5

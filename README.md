@@ -22,7 +22,7 @@ detailed route is clean.
 The block is **not signed off**. Run r21 built the whole flow from an empty
 build folder, and 26 of the sign-off command's checks pass, among them the
 rule deck, LVS, routing, gate-level simulation, equivalence, clocks, power
-and IR. Three fail under their pending rows: setup in mode func at ss by
+and IR. Three do not pass, each now with its pending row: setup in mode func at ss by
 0.064 ns on 2 endpoints (hold passes at +0.024 ns), one antenna net, and
 slew on 358 pins at ss, 247 of them antenna diodes and the worst at the far
 end of the two longest clock trunks. The project's reports miss clk_q's
@@ -61,7 +61,7 @@ on their typical-only Liberty and are estimates.
 | Antenna rule | no net over | 1 net on met3 (861.92 against 400), a route repair repeater's net (r20: none) | r21 |
 | Slew and capacitance | within the Liberty and SDC limits | 358 pins over 0.75 ns at ss, none at tt (worst 0.995 ns, the region buffers of tile (0,0); 247 are antenna diode pins); capacitance and port buffers pass | r21 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r09 sign-off run |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors are listed in the specification's Verification section) | r09 and r21 sign-off runs |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
 Runs r01 to r21 are recorded in [runs/](runs/index.rst), and the sign-off

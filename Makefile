@@ -195,15 +195,10 @@ route: route-repair
 # (route-repair). The ECO's detailed route had stopped on pins without
 # access points (DRT-1231) on r12's, r21's and r22's routed databases,
 # until the nets whose wires end on a pin at a worker boundary were routed
-# again too (flow/eco.tcl); its route then ran clean. No step runs in
-# make signoff: with the steps on, r22's sign-off found an open net
-# (capture_write_address[0], an SRAM input) after the ECO's route, and
-# the long-wire buffer left its net at 1.03 ns of slew against 0.82 ns
-# before. The steps stand ready:
-#   ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
+# again too (flow/eco.tcl).
 ECO_STAMP = $(RESULTS)/5_4_eco.done
 ECO_BASE = $(RESULTS)/5_route.pre_eco.odb
-ECO_STEPS =
+ECO_STEPS = ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
 ECO_STEP_LIST = $(INPUTS)/eco_steps
 ECO_LOG = $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log
 # the flow's list of cells that repair must not use, the platform's with ours

@@ -136,6 +136,144 @@ remove_fillers
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -start_incremental
+# halfway along a routed net
+# A long net is routed round the SRAMs, so the point halfway along its
+# wire can lie far from the straight line between its pins: r22's net1044
+# runs from its driver at (1338, 680) north past lane 4's SRAM to y = 1169
+# and back south to its load at (697, 996), and a buffer at the straight
+# line's middle was legalized below that SRAM, which left the load at
+# 1.03 ns. The wire is read as a graph of its segments, the shortest way
+# from driver to load is taken, and the buffer goes on that way at the
+# point nearest its middle that lies at least 10 um clear of every macro.
+# Returns a point in database units, or nothing for a net without a wire.
+proc route_middle {net from to} {
+  global block
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return ""
+  }
+  set edges [dict create]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  odb::dbWirePathItr_begin $iterator $wire
+  while { [odb::dbWirePathItr_getNextPath $iterator $path] } {
+    set point [odb::dbWirePath_point_get $path]
+    set previous [list [$point getX] [$point getY]]
+    while { [odb::dbWirePathItr_getNextShape $iterator $shape] } {
+      set point [odb::dbWirePathShape_point_get $shape]
+      set current [list [$point getX] [$point getY]]
+      if { $current ne $previous } {
+        dict lappend edges $previous $current
+        dict lappend edges $current $previous
+      }
+      set previous $current
+    }
+  }
+  if { [dict size $edges] == 0 } {
+    return ""
+  }
+
+  # wire nodes nearest to the two pins
+  set ends {}
+  foreach iterm [list $from $to] {
+    set box [$iterm getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach node [dict keys $edges] {
+      set distance [expr {abs([lindex $node 0] - $cx) + abs([lindex $node 1] - $cy)}]
+      if { $best eq "" || $distance < $best } {
+        set best $distance
+        set nearest $node
+      }
+    }
+    lappend ends $nearest
+  }
+  lassign $ends source target
+
+  # shortest way along the wire
+  set distance [dict create $source 0]
+  set before [dict create]
+  set open [list $source]
+  set done [dict create]
+  while { [llength $open] } {
+    set node [lindex $open 0]
+    foreach candidate $open {
+      if { [dict get $distance $candidate] < [dict get $distance $node] } {
+        set node $candidate
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $node]
+    dict set done $node 1
+    if { $node eq $target } {
+      break
+    }
+    foreach next [dict get $edges $node] {
+      if { [dict exists $done $next] } {
+        continue
+      }
+      set length [expr {[dict get $distance $node] + abs([lindex $next 0] - [lindex $node 0]) \
+                        + abs([lindex $next 1] - [lindex $node 1])}]
+      if { ![dict exists $distance $next] || $length < [dict get $distance $next] } {
+        if { ![dict exists $distance $next] } {
+          lappend open $next
+        }
+        dict set distance $next $length
+        dict set before $next $node
+      }
+    }
+  }
+  if { ![dict exists $done $target] } {
+    return ""
+  }
+  set way [list $target]
+  while { [lindex $way 0] ne $source } {
+    set way [linsert $way 0 [dict get $before [lindex $way 0]]]
+  }
+  set total [dict get $distance $target]
+
+  # points every 2 um along the way, nearest to its middle first
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  set clearance [expr {10 * [$block getDbUnitsPerMicron]}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] eq "BLOCK" } {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+  set samples {}
+  set walked 0
+  foreach start [lrange $way 0 end-1] end [lrange $way 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set offset 0} {$offset < $length} {incr offset $step} {
+      set x [expr {$x0 + ($x1 - $x0) * $offset / $length}]
+      set y [expr {$y0 + ($y1 - $y0) * $offset / $length}]
+      lappend samples [list [expr {abs($walked + $offset - $total / 2)}] $x $y]
+    }
+    incr walked $length
+  }
+  foreach sample [lsort -real -index 0 $samples] {
+    lassign $sample offset x y
+    set clear 1
+    foreach box $macros {
+      lassign $box bx0 by0 bx1 by1
+      if { $x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 } {
+        set clear 0
+        break
+      }
+    }
+    if { $clear } {
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+
 if { $check eq "setup" } {
   # slew and capacitance on the extracted wires
   unset_case_analysis [get_ports scan_mode]
@@ -167,9 +305,13 @@ if { $check eq "setup" } {
          || [llength $driver] != 1 } {
       continue
     }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
-    lassign [$load getLocation] lx ly
-    set middle [list [ord::dbu_to_microns [expr {($dx + $lx) / 2}]] [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]]
+    set middle [route_middle $db_net [sta::sta_to_db_pin $driver] [sta::sta_to_db_pin $pin]]
+    if { $middle eq "" } {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
+      lassign [$load getLocation] lx ly
+      set middle [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+    }
+    set middle [lmap coordinate $middle { ord::dbu_to_microns $coordinate }]
     puts "eco: $name over the slew limit after repair_design, buffer at $middle"
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin -location $middle \
       -buffer_name eco_wire -net_name eco_wire
@@ -530,11 +672,38 @@ route $arguments
 # detailed route.
 if { [check_antennas] } {
   repair_antennas
+  # A diode placed over a kept wire takes that wire away, and a net
+  # without guides is not routed: on r22's routed database the diode
+  # beside the long-wire buffer left capture_write_address[0] open at
+  # sign-off. Such nets get their guides back before the route.
+  set reopened 0
+  dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    if { [$net getWire] eq "NULL" } {
+      restore_guides $net
+      incr reopened
+    }
+  }
+  puts "eco: $reopened kept nets lost their wires to the antenna repair and are routed again"
   route $arguments
 }
 puts "eco: [check_antennas] nets break the antenna rule"
 foreach name [dict keys $kept_guides] {
   restore_guides [$block findNet $name]
+}
+
+# every net with two or more pins has a wire
+set open_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend open_nets [$net getName]
+  }
+}
+if { [llength $open_nets] } {
+  puts "eco: FAIL [llength $open_nets] nets without a wire after the route: [lrange $open_nets 0 19]"
+  write_db [file rootname $::env(ECO_ODB)].eco_failed.odb
+  exit 1
 }
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR)/global_connect.tcl

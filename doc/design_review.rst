@@ -358,11 +358,17 @@ proposed but not yet made.
        detailed route then ran clean in seven iterations without a stop.
        With the ECO steps on in ``make signoff-steps`` (run r22), the route
        again ran clean, but sign-off found one net open after it
-       (capture_write_address[0], an SRAM input net in five pieces, with
-       its guides in the database; cause not found), and the stage's new
+       (capture_write_address[0], an SRAM input net), and the stage's new
        long-wire buffer, moved by the legalizer out of an SRAM, left its
-       net at 1.03 ns of slew against 0.82 ns before. So the steps are off
-       again and the finding stays open: the open net, and buffer points
-       that follow the route rather than the straight line.
-     - ECO log of run r13; sign-off of run r14; ECO and sign-off of run
-       r22
+       net at 1.03 ns of slew against 0.82 ns before. The net had lost its
+       wire to a diode of the ECO's antenna round, and as a kept net it had
+       no guides, so the router left it alone. Such nets now get their
+       guides back before that round's route, an open net stops the stage,
+       and the long-wire buffer goes halfway along the routed wire, 10 um
+       clear of the macros. With the steps on, run r23's ECO routed clean
+       and its sign-off passed (SIGNOFF PASS), slew included. Closed for
+       repairs of this size (a few cells). A change set of hundreds of
+       cells still does not route clean in the ECO (run r23's clock leaf
+       trial).
+     - ECO log of run r13; sign-off of run r14; ECO and sign-off of runs
+       r22 and r23

@@ -239,6 +239,16 @@ something are listed below the table.
      - none (rule deck and routing check); LVS matched; no antenna net
      - 0.826 (sign-off, final)
      - 53,210 synthesized
+   * - r23
+     - r22's routed database, ``make signoff-steps`` from the post-route ECO at f50e585 (10 threads): setup and slew at ss with the long-wire buffer on the route, hold at ff in both modes
+     - post-route ECO to the whole sign-off, SIGNOFF PASS
+     - +0.290 at sign-off
+     - 0 at sign-off
+     - +0.027, at sign-off
+     - none
+     - none (rule deck and routing check); LVS matched; no antenna net
+     - 0.826 (sign-off, final)
+     - 53,210 synthesized
 
 Records
 -------
@@ -260,3 +270,4 @@ Records
 - `r18-antenna-step-and-signoff.rst <r18-antenna-step-and-signoff.rst>`_: an antenna step on the final global routes, a 68-minute detailed route, and a sign-off with timing met and slew, one antenna net and the clock skew still open
 - `r21-full-run-and-eco-trials.rst <r21-full-run-and-eco-trials.rst>`_: the whole flow from an empty build folder with the scan input buffers, the antenna step's slew repair and the clock guide lift, its sign-off, the SRAM pin nets after route repair, and post-route ECO trials on its routed database
 - `r22-trunk-reach-and-slew-margin.rst <r22-trunk-reach-and-slew-margin.rst>`_: region buffers within the trunk's reach, slew repaired to 65% of its limit before the detailed route, setup after the antenna step's diodes, five antenna rounds, and a sign-off with timing and antennas met and 3 slew pins open
+- `r23-eco-route-and-signoff-pass.rst <r23-eco-route-and-signoff-pass.rst>`_: the ECO's open net after its antenna round, the long-wire buffer placed on the route, and the first passing sign-off, with the clock skew and cross-ratio reports still open

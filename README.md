@@ -14,58 +14,57 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![Routed block](doc/routed.png)
 
-The routed block of run r22 (`make signoff-steps` from the clock tree step
-on, over run r21's placement): eight SRAMs in the tiles of their lanes,
-logic and wiring in the channels and the gaps between them, the
+The routed block of run r23 (`make signoff-steps` from the post-route ECO
+on, over run r22's routed database): eight SRAMs in the tiles of their
+lanes, logic and wiring in the channels and the gaps between them, the
 north-east notch empty. The detailed route is clean.
 
-The block is **not signed off**: run r22's sign-off ends SIGNOFF OPEN.
-27 of the sign-off command's checks pass, among them the rule deck, LVS,
-routing, gate-level simulation, equivalence, clocks, power, IR, slack
-(setup +0.305 ns at ss, hold +0.032 ns) and the antenna rule. Slew is
-open on 3 pins at ss (worst 0.817 ns against 0.75, none of them a clock
-or diode pin), with its pending row. The project's reports miss the skew
-within each clock at ss by one sink (0.642, 0.622 and 0.671 ns against
-0.6), the tree's segment budget, and 100 cross-ratio endpoints at ss,
-86 of them launched by two clk_h registers; insertion delay passes. No
-post-route ECO step runs in `make signoff`: with its steps on, sign-off
-found an open net after the ECO's detailed route. The outline is sized for 38%
-utilization against 46%. The record is
-runs/r22-trunk-reach-and-slew-margin.rst.
+The sign-off command passes on run r23: SIGNOFF PASS, 28 checks passed,
+among them the rule deck, LVS, routing, antennas, slew and capacitance,
+gate-level simulation, equivalence, clocks, power, IR and slack (setup
++0.290 ns at ss, hold +0.027 ns at ff, in both modes). The block is not
+yet signed off by the specification's measure, because the project's own
+reports miss three targets at ss: the skew within each clock (0.657,
+0.637 and 0.686 ns against 0.6) and the tree's segment budget in the
+clock report, and 144 cross-ratio endpoints (worst 0.754 ns), 112 of them
+launched by two clk_h registers. Insertion delay passes, and at ff both
+reports pass. The outline is sized for 38% utilization against 46%. Each
+miss stands in `signoff/pending`. The record is
+runs/r23-eco-route-and-signoff-pass.rst.
 
 ## Targets and results
 
-Figures of runs r18, r21 and r22 come from `make signoff-steps` (`signoff run --record` and the
+Figures of runs r18, r21, r22 and r23 come from `make signoff-steps` (`signoff run --record` and the
 project's reports) on extracted parasitics; figures through the SRAMs rest
 on their typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | +0.305 ns (r21: -0.064 ns on 2 endpoints; r15: -0.607 ns, before the clk_h gate-enable multicycle); +0.290 ns on global-route parasitics after the route-repair stage | r22 |
-| Setup at ss_100C_1v60, mode shift | closed | met | r22 |
-| Hold at ff_n40C_1v95, mode func | closed | met (both modes' worst, +0.032 ns), and met at tt | r22 |
-| Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r22 |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.395, 3.385, 3.425 ns at ss on the sign-off parasitics; the tree to the gates takes 2.43 to 2.47 ns against its 1.9 ns budget | r22, clock report |
-| Skew within a domain | at most 0.6 ns | 0.642, 0.622, 0.671 ns at ss, each over at one sink (r21: 0.560, 0.565, 0.699 ns); at ff within the limit, sign-off parasitics | r22, clock report |
-| Skew on cross-ratio paths | at most 0.6 ns | 100 endpoints over at ss, worst 0.738 ns (86 from clk_h to clk_q, 65 launched by u_axil.gain_shift[4] and 21 by u_axil.ctrl[1]; 6 from clk_q to clk_h; 5 from clk_s to clk_h; 3 from clk_h to clk_s); all within at ff, sign-off parasitics (r21: 57) | r22, cross-ratio report |
-| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r22 (`make floorplan-check`), r11 |
+| Setup at ss_100C_1v60, mode func | closed | +0.290 ns (r22: +0.305 ns; r21: -0.064 ns on 2 endpoints; r15: -0.607 ns, before the clk_h gate-enable multicycle) | r23 |
+| Setup at ss_100C_1v60, mode shift | closed | met | r23 |
+| Hold at ff_n40C_1v95, mode func | closed | met (both modes' worst, +0.027 ns), and met at tt | r23 |
+| Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r23 |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.410, 3.401, 3.441 ns at ss on the sign-off parasitics; the tree to the gates takes 2.45 to 2.49 ns against its 1.9 ns budget | r23, clock report |
+| Skew within a domain | at most 0.6 ns | 0.657, 0.637, 0.686 ns at ss (r22: 0.642, 0.622, 0.671 ns); at ff within the limit, sign-off parasitics | r23, clock report |
+| Skew on cross-ratio paths | at most 0.6 ns | 144 endpoints over at ss, worst 0.754 ns (112 from clk_h to clk_q, 67 launched by u_axil.gain_shift[4] and 45 by u_axil.ctrl[1]; 20 from clk_q to clk_h; 9 from clk_s to clk_h; 3 from clk_h to clk_s); all within at ff, sign-off parasitics (r22: 100) | r23, cross-ratio report |
+| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r23 (`make floorplan-check`), r11 |
 | Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
 | Static IR drop per rail | at most 2% | 0.24% on VDD and VSS, an estimate (SRAM power from its Liberty), at 99.2 mW | r18 |
 | Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18, r21, r22 |
-| Detailed route | no violation | none (routing check and the kit's rule deck) | r14, r15, r18, r21, r22 |
-| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18, r21, r22 |
-| Antenna rule | no net over | none; the antenna rounds after the detailed route found 175, 17, 3, 1 and 0 nets (r21: 1 net over) | r22 |
-| Slew and capacitance | within the Liberty and SDC limits | 3 pins over 0.75 ns at ss, none at tt (worst 0.817 ns at the input of repeater wire1044; r21: 358 pins, 247 of them diode pins); no clock pin over; capacitance and port buffers pass | r22 |
+| Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18, r21, r22, r23 |
+| Detailed route | no violation | none (routing check and the kit's rule deck) | r14, r15, r18, r21, r22, r23 |
+| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18, r21, r22, r23 |
+| Antenna rule | no net over | none; the antenna rounds after the detailed route found 175, 17, 3, 1 and 0 nets (r22), and the ECO's round 1 (r21: 1 net over) | r23 |
+| Slew and capacitance | within the Liberty and SDC limits | none over, after the post-route ECO resized one gate and buffered one long wire (r22: 3 pins over 0.75 ns at ss, worst 0.817 ns; r21: 358 pins) | r23 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors are listed in the specification's Verification section) | r09, r21 and r22 sign-off runs |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors are listed in the specification's Verification section) | r09, r21, r22 and r23 sign-off runs |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r22 are recorded in [runs/](runs/index.rst), and the sign-off
-figures of run r22 in `runs/signoff.csv`, which `signoff run --record`
+Runs r01 to r23 are recorded in [runs/](runs/index.rst), and the sign-off
+figures of run r23 in `runs/signoff.csv`, which `signoff run --record`
 writes.
 
 ## RTL freeze
@@ -92,22 +91,18 @@ the full-size RTL, now frozen; the self-checking bench with its mutant and
 coverage bars, and coverage in CI; the constraints for modes func and shift;
 the L-shaped floorplan with its empty notch, SRAM placement, pin order,
 power grid and scan chains; the hand-built clock tree; a complete `make
-signoff-steps` from an empty build folder (r21), and r22 from its clock
-tree on, whose route passes the rule deck, LVS and the routing check;
-setup and hold in both modes at every corner, and the antenna rule (r22).
+signoff-steps` from an empty build folder (r21), r22 from its clock tree
+on, and r23 from its post-route ECO on, whose sign-off passes (SIGNOFF
+PASS), with setup and hold in both modes at every corner, slew, the
+antenna rule, the rule deck, LVS and the routing check.
 
-Open, each with its figure in `signoff/pending` (run r22): slew on 3 pins
-at ss, two nets of the logic, 0.764 and 0.817 ns against 0.75. Run r22
-moved the far region buffers within 1,100 um of their trunk buffers,
-which took the worst trunk slew at ss from 0.995 ns to within the limit,
-and repaired slew to 65% of its limit before the detailed route, which
-took the slew misses from 358 pins to 3. Insertion delay now passes for
-all three clocks, but skew at ss misses by one sink in each (up to
-0.671 ns), the tree misses its segment budget, and 100 cross-ratio
-endpoints exceed 0.6 ns at ss, 86 of them launched by two clk_h
-registers (review finding T3). No post-route ECO step runs in `make
-signoff` (review finding T6): with its steps on, run r22's sign-off found
-an open net after the ECO's route. Starting utilization is 37.8% against 46%.
+Open, each with its figure in `signoff/pending` (run r23): skew within
+each clock at ss (up to 0.686 ns against 0.6), the tree's segment budget
+(2.45 to 2.49 ns against 1.9 ns to the gates), and 144 cross-ratio
+endpoints over 0.6 ns at ss, 112 of them launched by two clk_h registers
+(review finding T3). Insertion delay passes for all three clocks, and at
+ff every clock and cross-ratio figure passes. Starting utilization is
+37.8% against 46%.
 
 ## Building and testing
 
@@ -136,10 +131,9 @@ route is followed by at most five antenna rounds. `make route`, `make eco`, `mak
 the hand-off views. The ECO stage repairs slew, capacitance and setup at ss,
 and hold at ff and tt, on extracted parasitics and routes the changed nets
 again, with the kept nets beside the changes and those whose wires end on
-a pin at a worker boundary. No ECO step runs in `make signoff`: with its
-steps on, run r22's ECO route ran clean but sign-off found one net open
-after it and its long-wire buffer made that net's slew worse (review
-finding T6); the steps are listed in the Makefile. A step leaves the
+a pin at a worker boundary. A long wire that repair_design leaves over
+the slew limit gets a buffer halfway along its route (review finding T6).
+A step leaves the
 database as it is where nothing misses. `make signoff` rebuilds everything from a clean build and
 runs the sign-off command and the project's own reports; `make
 signoff-steps` runs the same steps on what the build folder holds, redoing

@@ -103,3 +103,70 @@ the clock report and the cross-ratio report pass.
 Of the 144 cross-ratio misses, 112 run from clk_h to clk_q (67 launched by
 u_axil.gain_shift[4] and 45 by u_axil.ctrl[1]), 20 from clk_q to clk_h, 9
 from clk_s to clk_h and 3 from clk_h to clk_s.
+
+Clock leaf balance trials
+-------------------------
+
+The skew and cross-ratio misses sit in the leaves of the tree. On r22's
+routed database and sign-off parasitics the 2,201 leaf sinks (gate inputs
+plus the gate's own delay, and registers without a gate) arrive from
+2.753 to 3.423 ns at ss. Of the 2,090 leaf gates, 1,909 hang on a driver
+of their own (clkbuf_2 1,021, clkdlybuf4s15_1 700, clkdlybuf4s25_1 188)
+and 181 directly on clkbuf_16 cluster buffers, whose sinks arrive from
+2.914 to 3.276 ns. A script (``flow/clock_balance.tcl``, not in the flow
+at f50e585) swaps each leaf driver whose sinks lie outside a window
+around the middle of the cluster buffers' sinks for the delay cell or
+clock buffer that brings them nearest that middle, and takes the driver
+out where even clkbuf_4 leaves its sinks late. Read by the timer on the
+database so changed, with r22's sign-off parasitics (the removed drivers'
+nets not extracted again, so the figures are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window half width (ns)
+     - Drivers swapped, removed
+     - Cross-ratio report at ss
+     - Skew within clk_s (late)
+   * - 0.14
+     - 626, 88
+     - pass, worst 0.551 ns
+     - 0.363 ns
+   * - 0.18
+     - 382, 69
+     - pass, worst 0.551 ns
+     - not run
+   * - 0.21
+     - 257, 34
+     - pass, worst 0.572 ns
+     - not run
+   * - 0.24
+     - 173, 12
+     - 1 miss, worst 0.603 ns
+     - not run
+   * - 0.28
+     - 97, 3
+     - 14 misses, worst 0.623 ns
+     - 0.556 ns
+
+The tree's segment budget missed at every width. The ECO could not route
+these changes with the other wires kept, on a copy of r22's
+``5_route.pre_eco.odb``:
+
+- At 0.14 ns, 4,389 nets were routed again, 35,391 violations stood
+  after the first pass, the route stopped once with DRT-1231 on
+  gen_lane[4].u_bank.tap_shadow[35]'s RESET_B (its net was then routed
+  again), and about 1,800 violations, shorts on met1 and met2 between new
+  and kept wires, were left by the 30th iteration. It was stopped.
+- At 0.22 ns (238 changes, 1,562 nets), the first pass left 16,012
+  violations, the same DRT-1231 stop followed, and 919 were left after
+  59 iterations. It was stopped.
+- At 0.28 ns (97 changes, 655 nets), the route ended with 46 violations,
+  and the antenna round's route stopped on guides marked congested by the
+  incremental global route:
+
+  ::
+
+     [ERROR DRT-0352] Input route guides are congested.
+
+A change set of this size therefore needs every net routed again.

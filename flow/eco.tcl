@@ -19,6 +19,11 @@ foreach name {ECO_ODB ECO_THREADS ECO_CORNER ECO_SDC ECO_SRAM_LIB ECO_MARGIN FIL
   }
 }
 set corner $::env(ECO_CORNER)
+set task [expr {[info exists ::env(ECO_TASK)] && $::env(ECO_TASK) ne "" ? $::env(ECO_TASK) : "repair"}]
+if { $task ni {repair balance} } {
+  puts "eco: FAIL ECO_TASK is repair or balance, not $task"
+  exit 1
+}
 # Each corner with the extraction rules that sign-off uses for it; setup
 # is repaired at ss, hold at ff and tt.
 set corners {
@@ -81,7 +86,7 @@ set electrical [expr {$check eq "setup" ? [sta::max_slew_violation_count] + [sta
 set_case_analysis $case_mode [get_ports scan_mode]
 puts "eco: $check at $corner with [file tail $::env(ECO_SDC)], worst slack [format %.3f $before] ns before,\
       $electrical slew and capacitance pins over"
-if { $before >= $margin && $electrical == 0 } {
+if { $task eq "repair" && $before >= $margin && $electrical == 0 } {
   puts "eco: nothing to repair, the database is left as it was"
   exit 0
 }
@@ -274,7 +279,14 @@ proc route_middle {net from to} {
   return ""
 }
 
-if { $check eq "setup" } {
+if { $task eq "balance" } {
+  set balance_half $margin
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  if { $balance_changed == 0 } {
+    puts "eco: every clock leaf within the window, the database is left as it was"
+    exit 0
+  }
+} elseif { $check eq "setup" } {
   # slew and capacitance on the extracted wires
   unset_case_analysis [get_ports scan_mode]
   repair_design -verbose
@@ -370,253 +382,272 @@ proc check_legal {} {
 }
 check_legal
 
-# rip up what changed
-# A net is routed again when it gained or lost a pin, or when one of its
-# cells is new, resized or moved.
-set changed 0
-set ripped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
+# rip up
+if { $task eq "balance" } {
+  # A balance changes hundreds of clock leaves across the block, and with
+  # the other wires kept the detailed router met 35,391 violations in its
+  # first pass and was left with about 1,800 shorts between kept and new
+  # wires (r22's routed database, window of 0.14 ns). Every wire is
+  # removed here and every net routed again in its guides, which are those
+  # that it was routed in, except for the changed leaves.
+  global_route -end_incremental -allow_congestion
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  set kept_guides [dict create]
+  puts "eco: every net is routed again in its guides"
+} else {
+  # rip up what changed
+  # A net is routed again when it gained or lost a pin, or when one of its
+  # cells is new, resized or moved.
+  set changed 0
+  set ripped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $connected $name] || [dict get $connected $name] ne [terminals $net] } {
       odb::dbWire_destroy [$net getWire]
       incr ripped
     }
   }
-}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $connected $name] || [dict get $connected $name] ne [terminals $net] } {
-    odb::dbWire_destroy [$net getWire]
-    incr ripped
-  }
-}
 
-# kept wires beside the changes
-# A kept wire that crosses a new or resized cell shorts with its pins, and
-# the router cannot move a net that has no guides: r12's hold step ended
-# with 36 shorts between rerouted and kept nets. Every net with a wire or
-# via on li1 to met2 within 1 um of a changed cell is routed again in its
-# own guides. The changed cells are hashed into 20 um buckets.
-set near_margin [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
-set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
-set changed_boxes [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $near_margin}] [expr {[$box yMin] - $near_margin}] \
-    [expr {[$box xMax] + $near_margin}] [expr {[$box yMax] + $near_margin}]]
-  for {set bx [expr {[lindex $area 0] / $bucket}]} {$bx <= [lindex $area 2] / $bucket} {incr bx} {
-    for {set by [expr {[lindex $area 1] / $bucket}]} {$by <= [lindex $area 3] / $bucket} {incr by} {
-      dict lappend changed_boxes $bx,$by $area
+  # kept wires beside the changes
+  # A kept wire that crosses a new or resized cell shorts with its pins, and
+  # the router cannot move a net that has no guides: r12's hold step ended
+  # with 36 shorts between rerouted and kept nets. Every net with a wire or
+  # via on li1 to met2 within 1 um of a changed cell is routed again in its
+  # own guides. The changed cells are hashed into 20 um buckets.
+  set near_margin [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
+  set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+  set changed_boxes [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $near_margin}] [expr {[$box yMin] - $near_margin}] \
+      [expr {[$box xMax] + $near_margin}] [expr {[$box yMax] + $near_margin}]]
+    for {set bx [expr {[lindex $area 0] / $bucket}]} {$bx <= [lindex $area 2] / $bucket} {incr bx} {
+      for {set by [expr {[lindex $area 1] / $bucket}]} {$by <= [lindex $area 3] / $bucket} {incr by} {
+        dict lappend changed_boxes $bx,$by $area
+      }
     }
   }
-}
-proc near_change {shape} {
-  global changed_boxes bucket
-  set x0 [$shape xMin]
-  set y0 [$shape yMin]
-  set x1 [$shape xMax]
-  set y1 [$shape yMax]
-  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-      if { ![dict exists $changed_boxes $bx,$by] } {
-        continue
-      }
-      foreach area [dict get $changed_boxes $bx,$by] {
-        lassign $area ax0 ay0 ax1 ay1
-        if { $x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0 } {
-          return 1
+  proc near_change {shape} {
+    global changed_boxes bucket
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        if { ![dict exists $changed_boxes $bx,$by] } {
+          continue
+        }
+        foreach area [dict get $changed_boxes $bx,$by] {
+          lassign $area ax0 ay0 ax1 ay1
+          if { $x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0 } {
+            return 1
+          }
         }
       }
     }
+    return 0
   }
-  return 0
-}
-set low_layers {li1 met1 met2 mcon via}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set near 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set hit 0
-  odb::dbWirePathItr_begin $path_iterator [$net getWire]
-  while { !$hit && [odb::dbWirePathItr_getNextPath $path_iterator $path] } {
-    while { [odb::dbWirePathItr_getNextShape $path_iterator $path_shape] } {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via eq "NULL" } {
-          set via [$shape getVia]
+  set low_layers {li1 met1 met2 mcon via}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set near 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set hit 0
+    odb::dbWirePathItr_begin $path_iterator [$net getWire]
+    while { !$hit && [odb::dbWirePathItr_getNextPath $path_iterator $path] } {
+      while { [odb::dbWirePathItr_getNextShape $path_iterator $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
         }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if { $layer in $low_layers && [near_change $shape] } {
-        set hit 1
-        break
+        if { $layer in $low_layers && [near_change $shape] } {
+          set hit 1
+          break
+        }
       }
     }
+    if { $hit } {
+      odb::dbWire_destroy [$net getWire]
+      incr near
+      incr ripped
+    }
   }
-  if { $hit } {
-    odb::dbWire_destroy [$net getWire]
-    incr near
-    incr ripped
-  }
-}
-puts "eco: $near kept nets with wires beside a changed cell"
+  puts "eco: $near kept nets with wires beside a changed cell"
 
-pin_access
-set moved_access 0
-dict for {pin points} [access_points] {
-  # a pin left without any access point is routed afresh as well
-  if { [llength $points] && (![dict exists $routed_access $pin] || [dict get $routed_access $pin] eq $points) } {
-    continue
+  pin_access
+  set moved_access 0
+  dict for {pin points} [access_points] {
+    # a pin left without any access point is routed afresh as well
+    if { [llength $points] && (![dict exists $routed_access $pin] || [dict get $routed_access $pin] eq $points) } {
+      continue
+    }
+    incr moved_access
+    set slash [string last / $pin]
+    set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
   }
-  incr moved_access
-  set slash [string last / $pin]
-  set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr ripped
-  }
-}
-puts "eco: $changed cells new, resized or moved, $moved_access kept pins with new access points, $ripped nets to route again"
+  puts "eco: $changed cells new, resized or moved, $moved_access kept pins with new access points, $ripped nets to route again"
 
-# kept wires that end on a pin at a worker boundary
-# The detailed router splits a wire where it crosses the boundary of a
-# routing worker, and a split read back from the database is an end of
-# the wire. Where that end lies on a pin and all of the pin's access
-# points lie across the boundary, the worker on the end's side finds the
-# pin through the wire and no access point in its box, and the router
-# stops with DRT-1231. Every stop of the ECO's routes on r22's routed
-# database was of this kind: the reset net of u_halfband.odd_i[20] runs
-# along its RESET_B bar on met1 and was split at x = 1400.7 um, a
-# boundary of the first iteration's workers (seven global-route cells of
-# 6.9 um), while the bar's access points stand at 1397.17, 1400.47 and
-# 1400.61 um. Such nets are routed again from the start, in their guides.
-set grid_x [[$block getGCellGrid] getGridX]
-set worker [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-set decoder [odb::dbWireDecoder]
-set split 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] getType] ne "CORE" } {
+  # kept wires that end on a pin at a worker boundary
+  # The detailed router splits a wire where it crosses the boundary of a
+  # routing worker, and a split read back from the database is an end of
+  # the wire. Where that end lies on a pin and all of the pin's access
+  # points lie across the boundary, the worker on the end's side finds the
+  # pin through the wire and no access point in its box, and the router
+  # stops with DRT-1231. Every stop of the ECO's routes on r22's routed
+  # database was of this kind: the reset net of u_halfband.odd_i[20] runs
+  # along its RESET_B bar on met1 and was split at x = 1400.7 um, a
+  # boundary of the first iteration's workers (seven global-route cells of
+  # 6.9 um), while the bar's access points stand at 1397.17, 1400.47 and
+  # 1400.61 um. Such nets are routed again from the start, in their guides.
+  set grid_x [[$block getGCellGrid] getGridX]
+  set worker [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  set decoder [odb::dbWireDecoder]
+  set split 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
       continue
     }
-    set box [$iterm getBBox]
-    lassign [$inst getLocation] ix iy
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [lmap point [$iterm getPrefAccessPoints] { lassign [$point getPoint] ax ay; list [expr {$ix + $ax}] [expr {$iy + $ay}] }]]
-  }
-  if { ![llength $pins] } {
-    continue
-  }
-  set hit 0
-  $decoder begin [$net getWire]
-  while { !$hit } {
-    set opcode [$decoder next]
-    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
-      break
-    }
-    if { $opcode != $odb::dbWireDecoder_PATH && $opcode != $odb::dbWireDecoder_POINT
-         && $opcode != $odb::dbWireDecoder_POINT_EXT } {
-      continue
-    }
-    lassign [$decoder getPoint] px py
-    set on_x [expr {$px % $worker == 0}]
-    set on_y [expr {$py % $worker == 0}]
-    if { !$on_x && !$on_y } {
-      continue
-    }
-    foreach pin $pins {
-      lassign $pin x0 y0 x1 y1 points
-      if { $px < $x0 || $px > $x1 || $py < $y0 || $py > $y1 } {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] ne "CORE" } {
         continue
       }
-      set sides [dict create left 0 right 0 below 0 above 0]
-      foreach point $points {
-        lassign $point ax ay
-        if { $ax <= $px } { dict incr sides left }
-        if { $ax >= $px } { dict incr sides right }
-        if { $ay <= $py } { dict incr sides below }
-        if { $ay >= $py } { dict incr sides above }
-      }
-      if { ![llength $points]
-           || ($on_x && ([dict get $sides left] == 0 || [dict get $sides right] == 0))
-           || ($on_y && ([dict get $sides below] == 0 || [dict get $sides above] == 0)) } {
-        set hit 1
+      set box [$iterm getBBox]
+      lassign [$inst getLocation] ix iy
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [lmap point [$iterm getPrefAccessPoints] { lassign [$point getPoint] ax ay; list [expr {$ix + $ax}] [expr {$iy + $ay}] }]]
+    }
+    if { ![llength $pins] } {
+      continue
+    }
+    set hit 0
+    $decoder begin [$net getWire]
+    while { !$hit } {
+      set opcode [$decoder next]
+      if { $opcode == $odb::dbWireDecoder_END_DECODE } {
         break
       }
+      if { $opcode != $odb::dbWireDecoder_PATH && $opcode != $odb::dbWireDecoder_POINT
+           && $opcode != $odb::dbWireDecoder_POINT_EXT } {
+        continue
+      }
+      lassign [$decoder getPoint] px py
+      set on_x [expr {$px % $worker == 0}]
+      set on_y [expr {$py % $worker == 0}]
+      if { !$on_x && !$on_y } {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1 points
+        if { $px < $x0 || $px > $x1 || $py < $y0 || $py > $y1 } {
+          continue
+        }
+        set sides [dict create left 0 right 0 below 0 above 0]
+        foreach point $points {
+          lassign $point ax ay
+          if { $ax <= $px } { dict incr sides left }
+          if { $ax >= $px } { dict incr sides right }
+          if { $ay <= $py } { dict incr sides below }
+          if { $ay >= $py } { dict incr sides above }
+        }
+        if { ![llength $points]
+             || ($on_x && ([dict get $sides left] == 0 || [dict get $sides right] == 0))
+             || ($on_y && ([dict get $sides below] == 0 || [dict get $sides above] == 0)) } {
+          set hit 1
+          break
+        }
+      }
+    }
+    if { $hit } {
+      odb::dbWire_destroy [$net getWire]
+      incr split
+      incr ripped
     }
   }
-  if { $hit } {
-    odb::dbWire_destroy [$net getWire]
-    incr split
-    incr ripped
-  }
-}
-puts "eco: $split kept nets end on a pin at a worker boundary, away from its access points"
+  puts "eco: $split kept nets end on a pin at a worker boundary, away from its access points"
 
-# The incremental global route destroys every net's detailed wires when it
-# ends, not only those of the changed nets: on r12's routed database all
-# 72,393 nets lost their wires to it, and that is why the ECO's detailed
-# route routed the whole block again (run r13). The wires of the nets that
-# keep them are detached from their nets around it and attached again.
-set held_wires [dict create]
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
+  # The incremental global route destroys every net's detailed wires when it
+  # ends, not only those of the changed nets: on r12's routed database all
+  # 72,393 nets lost their wires to it, and that is why the ECO's detailed
+  # route routed the whole block again (run r13). The wires of the nets that
+  # keep them are detached from their nets around it and attached again.
+  set held_wires [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    $wire detach
+    dict set held_wires [$net getName] $wire
   }
-  set wire [$net getWire]
-  $wire detach
-  dict set held_wires [$net getName] $wire
-}
-global_route -end_incremental
-dict for {name wire} $held_wires {
-  $wire attach [$block findNet $name]
-}
-puts "eco: [dict size $held_wires] nets keep their wires through the incremental global route"
-unset held_wires
+  global_route -end_incremental
+  dict for {name wire} $held_wires {
+    $wire attach [$block findNet $name]
+  }
+  puts "eco: [dict size $held_wires] nets keep their wires through the incremental global route"
+  unset held_wires
 
-# A routed database keeps every net's guides, and the detailed router
-# routes every net that has guides, so a plain detailed route after a
-# change routes the whole block again (run r13: 71,569 violations in its
-# first pass, 42 iterations, with the wires lost as above). Nets that keep
-# their wires lose their guides here, and the router then routes only the
-# others: on r12's routed database with 60 nets ripped up, it read 358
-# guides and assigned 296 wires. The guides are kept aside for a net that has to be routed after
-# all, and put back before the database is written.
-set kept_guides [dict create]
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
+  # A routed database keeps every net's guides, and the detailed router
+  # routes every net that has guides, so a plain detailed route after a
+  # change routes the whole block again (run r13: 71,569 violations in its
+  # first pass, 42 iterations, with the wires lost as above). Nets that keep
+  # their wires lose their guides here, and the router then routes only the
+  # others: on r12's routed database with 60 nets ripped up, it read 358
+  # guides and assigned 296 wires. The guides are kept aside for a net that has to be routed after
+  # all, and put back before the database is written.
+  set kept_guides [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    dict set kept_guides [$net getName] [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }]
+    $net clearGuides
   }
-  dict set kept_guides [$net getName] [lmap guide [$net getGuides] {
-    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-  }]
-  $net clearGuides
 }
+
 proc restore_guides {net} {
   global kept_guides
   set name [$net getName]
@@ -668,9 +699,8 @@ proc route {arguments} {
 route $arguments
 
 # antennas
-# One repair round on the routed block, like the flow's after its first
-# detailed route.
-if { [check_antennas] } {
+# Up to five repair rounds, like the flow's after its first detailed route.
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
   repair_antennas
   # A diode placed over a kept wire takes that wire away, and a net
   # without guides is not routed: on r22's routed database the diode

@@ -8,8 +8,8 @@ export PDK_ROOT ?= /opt/pdk
 
 # inputs by content
 # The flow's stages follow file dates, so it reads a mirror of the sources
-# that rsync rewrites only where the content differs. A checkout that only
-# touches files then rebuilds nothing.
+# that rsync rewrites only where the content differs, hook scripts too
+# (FLOW_DIR). A checkout that only touches files then rebuilds nothing.
 INPUTS = $(BUILD)/inputs
 MIRRORED_RTL = $(patsubst rtl/%,$(INPUTS)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 
@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	PYTHON_EXE=$(PYTHON_EXE) \
 	VERILOG_FILES="$(MIRRORED_RTL)" \
-	SDC_FILE=$(INPUTS)/flow/flow.sdc
+	SDC_FILE=$(INPUTS)/flow/flow.sdc \
+	FLOW_DIR=$(INPUTS)/flow
 RESULTS = $(BUILD)/results/sky130hd/stendal_hrc/base
 SRAM = $(BUILD)/sram/sky130_sram_1kbyte_1rw1r_32x256_8
 FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)

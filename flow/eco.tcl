@@ -621,7 +621,11 @@ if { $task eq "balance" } {
     $wire detach
     dict set held_wires [$net getName] $wire
   }
-  global_route -end_incremental
+  # The incremental global route marks guides in crowded cells as
+  # congested, and the detailed router refuses such guides (DRT-0352): r24's
+  # setup step stopped so when the antenna round gave eight kept nets their
+  # guides back. Those nets had been routed in the same guides.
+  global_route -end_incremental -allow_congestion
   dict for {name wire} $held_wires {
     $wire attach [$block findNet $name]
   }
@@ -642,7 +646,7 @@ if { $task eq "balance" } {
       continue
     }
     dict set kept_guides [$net getName] [lmap guide [$net getGuides] {
-      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox]
     }]
     $net clearGuides
   }
@@ -655,8 +659,8 @@ proc restore_guides {net} {
     return
   }
   foreach guide [dict get $kept_guides $name] {
-    lassign $guide layer via_layer box congested
-    odb::dbGuide_create $net $layer $via_layer $box $congested
+    lassign $guide layer via_layer box
+    odb::dbGuide_create $net $layer $via_layer $box 0
   }
   dict unset kept_guides $name
 }

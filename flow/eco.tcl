@@ -621,10 +621,8 @@ if { $task eq "balance" } {
     $wire detach
     dict set held_wires [$net getName] $wire
   }
-  # The incremental global route marks guides in crowded cells as
-  # congested, and the detailed router refuses such guides (DRT-0352): r24's
-  # setup step stopped so when the antenna round gave eight kept nets their
-  # guides back. Those nets had been routed in the same guides.
+  # The global router marks guides in crowded cells as congested, and the
+  # detailed router refuses such guides (DRT-0352).
   global_route -end_incremental -allow_congestion
   dict for {name wire} $held_wires {
     $wire attach [$block findNet $name]
@@ -652,6 +650,7 @@ if { $task eq "balance" } {
   }
 }
 
+# A kept net was routed in its guides before, so they go back unmarked.
 proc restore_guides {net} {
   global kept_guides
   set name [$net getName]
@@ -705,7 +704,10 @@ route $arguments
 # antennas
 # Up to five repair rounds, like the flow's after its first detailed route.
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-  repair_antennas
+  # The antenna repair routes the nets of its diodes again in the global
+  # router, which marks guides in crowded cells as congested, and the
+  # detailed router then stops with DRT-0352 (run r24's setup step).
+  repair_antennas -allow_congestion
   # A diode placed over a kept wire takes that wire away, and a net
   # without guides is not routed: on r22's routed database the diode
   # beside the long-wire buffer left capture_write_address[0] open at

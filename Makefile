@@ -189,7 +189,11 @@ route: route-repair
 # nothing to repair leaves the database as it was. Steps are
 # corner:SDC:margin, or corner:SDC:margin:balance for the clock leaf
 # balance (flow/clock_balance.tcl), whose margin is the half width of its
-# window and which routes every net again in its guides. The setup step at ss also repairs slew and
+# window and which routes every net again in its guides. The routed wires
+# move the leaves' arrivals again (run r24: sinks from 2.914 to 3.280 ns
+# after the first balance as estimated, 2.893 to 3.367 ns once routed), so
+# the balance runs twice. A failed step puts the stage's base database
+# back. The setup step at ss also repairs slew and
 # capacitance; hold is repaired at ff. flow/eco.tcl keeps the wires of every
 # net away from the changes and routes only the changed nets and those
 # beside them. The stage starts from the routed database as the route
@@ -201,7 +205,7 @@ route: route-repair
 # again too (flow/eco.tcl).
 ECO_STAMP = $(RESULTS)/5_4_eco.done
 ECO_BASE = $(RESULTS)/5_route.pre_eco.odb
-ECO_STEPS = ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
+ECO_STEPS = ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
 ECO_STEP_LIST = $(INPUTS)/eco_steps
 ECO_LOG = $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log
 # the flow's list of cells that repair must not use, the platform's with ours
@@ -225,7 +229,7 @@ $(ECO_STAMP): $(RESULTS)/5_route.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/clock
 	  ECO_ODB=$(RESULTS)/5_route.odb ECO_THREADS=$(NUM_CORES) ECO_CORNER=$$corner ECO_SDC=$$sdc ECO_MARGIN=$$margin ECO_TASK=$$task \
 	    ECO_SRAM_LIB=$(SRAM).lib FILL_CELLS="$(FILL_CELLS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/eco.tcl >> $(ECO_LOG) 2>&1 || \
-	    { tail -n 20 $(ECO_LOG); exit 1; }; \
+	    { tail -n 20 $(ECO_LOG); cp $(ECO_BASE) $(RESULTS)/5_route.odb; exit 1; }; \
 	done
 	grep "^eco:" $(ECO_LOG)
 	touch $@

@@ -286,7 +286,14 @@ proposed but not yet made.
        tree to the gates 2.43 to 2.47 ns against 1.9; 100 cross-ratio
        misses (worst 0.738 ns), 86 of them from clk_h to clk_q and
        launched by u_axil.gain_shift[4] (65) and u_axil.ctrl[1] (21). So
-       the slew part is closed and skew stays open.
+       the slew part is closed and skew stays open. The post-route ECO now
+       balances the leaf drivers twice on extracted parasitics, routing
+       every net again each time (``flow/clock_balance.tcl``). Run r24 at
+       ss on the sign-off parasitics: skew 0.411, 0.371 and 0.382 ns,
+       insertion 3.318, 3.288 and 3.296 ns, and no cross-ratio endpoint
+       over the limit (worst 0.552 ns; 0.189 ns at ff). Closed for
+       insertion, slew and skew. The tree to the gates still takes 2.42 to
+       2.44 ns against the plan's 1.9 ns budget, which stays open.
    * - T4
      - The drop analysis is fed at the met5 straps' ends, and those move
        with the outline. A feed file from the 45.5% outline left seven met5
@@ -368,7 +375,8 @@ proposed but not yet made.
        clear of the macros. With the steps on, run r23's ECO routed clean
        and its sign-off passed (SIGNOFF PASS), slew included. Closed for
        repairs of this size (a few cells). A change set of hundreds of
-       cells still does not route clean in the ECO (run r23's clock leaf
-       trial).
+       cells still does not route clean with the other wires kept (run r23's
+       clock leaf trials), so the clock leaf balance routes every net
+       again (run r24).
      - ECO log of run r13; sign-off of run r14; ECO and sign-off of runs
-       r22 and r23
+       r22, r23 and r24

@@ -250,6 +250,17 @@ something are listed below the table.
      - 0.826 (sign-off, final)
      - 53,210 synthesized
 
+   * - r24
+     - r22's routed database, ``make signoff-steps`` from the post-route ECO at 56b38c3 (12 threads): the clock leaf balance twice, each routing every net again (the first in an earlier invocation at cf1d548), then setup and slew at ss and hold at ff in both modes
+     - post-route ECO to the whole sign-off, SIGNOFF FAIL (electrical: one SRAM pin's capacitance)
+     - +0.303 at sign-off
+     - 0 at sign-off
+     - +0.052, at sign-off
+     - none
+     - none (rule deck and routing check); LVS matched; no antenna net
+     - 0.827 (sign-off, final)
+     - 53,210 synthesized
+
 Records
 -------
 
@@ -271,3 +282,4 @@ Records
 - `r21-full-run-and-eco-trials.rst <r21-full-run-and-eco-trials.rst>`_: the whole flow from an empty build folder with the scan input buffers, the antenna step's slew repair and the clock guide lift, its sign-off, the SRAM pin nets after route repair, and post-route ECO trials on its routed database
 - `r22-trunk-reach-and-slew-margin.rst <r22-trunk-reach-and-slew-margin.rst>`_: region buffers within the trunk's reach, slew repaired to 65% of its limit before the detailed route, setup after the antenna step's diodes, five antenna rounds, and a sign-off with timing and antennas met and 3 slew pins open
 - `r23-eco-route-and-signoff-pass.rst <r23-eco-route-and-signoff-pass.rst>`_: the ECO's open net after its antenna round, the long-wire buffer placed on the route, and the first passing sign-off, with the clock skew and cross-ratio reports still open
+- `r24-clock-leaf-balance.rst <r24-clock-leaf-balance.rst>`_: why the clock leaves are balanced on the routed database, the balance run twice with every net routed again, the ECO route stopped on congested guides, and the skew and cross-ratio reports passing with one SRAM pin over its capacitance limit

@@ -14,57 +14,58 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![Routed block](doc/routed.png)
 
-The routed block of run r23 (`make signoff-steps` from the post-route ECO
+The routed block of run r24 (`make signoff-steps` from the post-route ECO
 on, over run r22's routed database): eight SRAMs in the tiles of their
 lanes, logic and wiring in the channels and the gaps between them, the
 north-east notch empty. The detailed route is clean.
 
-The sign-off command passes on run r23: SIGNOFF PASS, 28 checks passed,
+The last passing sign-off is run r23's (SIGNOFF PASS, 28 checks passed,
 among them the rule deck, LVS, routing, antennas, slew and capacitance,
-gate-level simulation, equivalence, clocks, power, IR and slack (setup
-+0.290 ns at ss, hold +0.027 ns at ff, in both modes). The block is not
-yet signed off by the specification's measure, because the project's own
-reports miss three targets at ss: the skew within each clock (0.657,
-0.637 and 0.686 ns against 0.6) and the tree's segment budget in the
-clock report, and 144 cross-ratio endpoints (worst 0.754 ns), 112 of them
-launched by two clk_h registers. Insertion delay passes, and at ff both
-reports pass. The outline is sized for 38% utilization against 46%. Each
+gate-level simulation, equivalence, clocks, power, IR and slack). Run r24
+added the post-route clock leaf balance, after which the skew within each
+clock and every cross-ratio endpoint pass at ss and ff (worst cross-ratio
+difference 0.552 ns against 0.6), and setup (+0.303 ns at ss) and hold
+(+0.052 ns at ff) are met in both modes. Its sign-off fails on one SRAM
+output pin over its capacitance limit (31.98 fF against 27.56), and with
+that pin listed as pending it ends SIGNOFF OPEN (28 checks passed), so the
+block is not signed off. The clock report still misses the tree's segment
+budget, and the outline is sized for 38% utilization against 46%. Each
 miss stands in `signoff/pending`. The record is
-runs/r23-eco-route-and-signoff-pass.rst.
+runs/r24-clock-leaf-balance.rst.
 
 ## Targets and results
 
-Figures of runs r18, r21, r22 and r23 come from `make signoff-steps` (`signoff run --record` and the
+Figures of runs r18, r21, r22, r23 and r24 come from `make signoff-steps` (`signoff run --record` and the
 project's reports) on extracted parasitics; figures through the SRAMs rest
 on their typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | +0.290 ns (r22: +0.305 ns; r21: -0.064 ns on 2 endpoints; r15: -0.607 ns, before the clk_h gate-enable multicycle) | r23 |
-| Setup at ss_100C_1v60, mode shift | closed | met | r23 |
-| Hold at ff_n40C_1v95, mode func | closed | met (both modes' worst, +0.027 ns), and met at tt | r23 |
-| Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r23 |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.410, 3.401, 3.441 ns at ss on the sign-off parasitics; the tree to the gates takes 2.45 to 2.49 ns against its 1.9 ns budget | r23, clock report |
-| Skew within a domain | at most 0.6 ns | 0.657, 0.637, 0.686 ns at ss (r22: 0.642, 0.622, 0.671 ns); at ff within the limit, sign-off parasitics | r23, clock report |
-| Skew on cross-ratio paths | at most 0.6 ns | 144 endpoints over at ss, worst 0.754 ns (112 from clk_h to clk_q, 67 launched by u_axil.gain_shift[4] and 45 by u_axil.ctrl[1]; 20 from clk_q to clk_h; 9 from clk_s to clk_h; 3 from clk_h to clk_s); all within at ff, sign-off parasitics (r22: 100) | r23, cross-ratio report |
-| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r23 (`make floorplan-check`), r11 |
+| Setup at ss_100C_1v60, mode func | closed | +0.303 ns (r23: +0.290 ns; r21: -0.064 ns on 2 endpoints; r15: -0.607 ns, before the clk_h gate-enable multicycle) | r24 |
+| Setup at ss_100C_1v60, mode shift | closed | met | r24 |
+| Hold at ff_n40C_1v95, mode func | closed | met (both modes' worst, +0.052 ns), and met at tt | r24 |
+| Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r24 |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.318, 3.288, 3.296 ns at ss on the sign-off parasitics; the tree to the gates takes 2.42 to 2.44 ns against its 1.9 ns budget | r24, clock report |
+| Skew within a domain | at most 0.6 ns | 0.411, 0.371, 0.382 ns at ss (r23: 0.657, 0.637, 0.686 ns); at ff 0.192, 0.177, 0.136 ns, sign-off parasitics | r24, clock report |
+| Skew on cross-ratio paths | at most 0.6 ns | every endpoint within, worst 0.552 ns at ss (clk_s to clk_h) and 0.189 ns at ff, sign-off parasitics (r23: 144 endpoints over at ss, worst 0.754 ns) | r24, cross-ratio report |
+| Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r24 (`make floorplan-check`), r11 |
 | Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
 | Static IR drop per rail | at most 2% | 0.24% on VDD and VSS, an estimate (SRAM power from its Liberty), at 99.2 mW | r18 |
 | Latency, ADC register to I/Q port | at most 24 clk_s cycles, fixed | 20 in every bench run | r09 sign-off run (bench) |
 | Throughput | one I/Q sample per clk_h cycle | 8,106 samples in 8,106 clk_h cycles | r09 sign-off run (bench) |
 | Third and fifth harmonic rejection | at least 60 dB (bench) | 84.1 dB and 86.0 dB | r09 sign-off run (bench) |
 | Half-band stopband from 27.5 f0 | at least 56 dB | 65.8 dB | model tests |
-| Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18, r21, r22, r23 |
-| Detailed route | no violation | none (routing check and the kit's rule deck) | r14, r15, r18, r21, r22, r23 |
-| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18, r21, r22, r23 |
-| Antenna rule | no net over | none; the antenna rounds after the detailed route found 175, 17, 3, 1 and 0 nets (r22), and the ECO's round 1 (r21: 1 net over) | r23 |
-| Slew and capacitance | within the Liberty and SDC limits | none over, after the post-route ECO resized one gate and buffered one long wire (r22: 3 pins over 0.75 ns at ss, worst 0.817 ns; r21: 358 pins) | r23 |
+| Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18, r21, r22 |
+| Detailed route | no violation | none (routing check and the kit's rule deck), also after the balance steps routed every net again | r14, r15, r18, r21, r22, r23, r24 |
+| LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18, r21, r22, r23, r24 |
+| Antenna rule | no net over | none; the ECO's antenna rounds after each balance step found 116, 10 and 0, and 78, 7, 1 and 0 nets | r24 |
+| Slew and capacitance | within the Liberty and SDC limits | 1 pin over: lane 1's SRAM output dout1[11], 31.98 fF at ss against 27.56, with three antenna diodes on its net; slew within (r23: none over) | r24 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors are listed in the specification's Verification section) | r09, r21, r22 and r23 sign-off runs |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors are listed in the specification's Verification section) | r09, r21, r22, r23 and r24 sign-off runs |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r23 are recorded in [runs/](runs/index.rst), and the sign-off
-figures of run r23 in `runs/signoff.csv`, which `signoff run --record`
+Runs r01 to r24 are recorded in [runs/](runs/index.rst), and the sign-off
+figures of run r24 in `runs/signoff.csv`, which `signoff run --record`
 writes.
 
 ## RTL freeze
@@ -90,19 +91,18 @@ Closed: the specification, interface and review table; the bit-true model;
 the full-size RTL, now frozen; the self-checking bench with its mutant and
 coverage bars, and coverage in CI; the constraints for modes func and shift;
 the L-shaped floorplan with its empty notch, SRAM placement, pin order,
-power grid and scan chains; the hand-built clock tree; a complete `make
-signoff-steps` from an empty build folder (r21), r22 from its clock tree
-on, and r23 from its post-route ECO on, whose sign-off passes (SIGNOFF
-PASS), with setup and hold in both modes at every corner, slew, the
-antenna rule, the rule deck, LVS and the routing check.
+power grid and scan chains; the hand-built clock tree with its post-route
+leaf balance; a complete `make signoff-steps` from an empty build folder
+(r21), r22 from its clock tree on, and r23 and r24 from the post-route ECO
+on. Run r23's sign-off passed (SIGNOFF PASS). Run r24 meets setup and hold
+in both modes at every corner, insertion delay, the skew within each clock
+and every cross-ratio endpoint at ss and ff, the antenna rule, the rule
+deck, LVS and the routing check.
 
-Open, each with its figure in `signoff/pending` (run r23): skew within
-each clock at ss (up to 0.686 ns against 0.6), the tree's segment budget
-(2.45 to 2.49 ns against 1.9 ns to the gates), and 144 cross-ratio
-endpoints over 0.6 ns at ss, 112 of them launched by two clk_h registers
-(review finding T3). Insertion delay passes for all three clocks, and at
-ff every clock and cross-ratio figure passes. Starting utilization is
-37.8% against 46%.
+Open, each with its figure in `signoff/pending` (run r24): one SRAM output
+pin over its capacitance limit in sign-off, the tree's segment budget in
+the clock report (2.42 to 2.44 ns against 1.9 ns to the gates), and
+starting utilization (37.8% against 46%).
 
 ## Building and testing
 
@@ -128,7 +128,9 @@ once more, and last the antennas on the final global routes (at a 50%
 ratio margin) with slew, capacitance and setup (0.4 ns) after their diodes,
 and the diodes once more on the nets that those repairs routed again. The detailed
 route is followed by at most five antenna rounds. `make route`, `make eco`, `make finish` and `make views` continue to
-the hand-off views. The ECO stage repairs slew, capacitance and setup at ss,
+the hand-off views. The ECO stage first balances the clock leaves twice on extracted
+parasitics, each time routing every net again in its guides (about 1 h 30
+min and 1 h 15 min on 12 threads), then repairs slew, capacitance and setup at ss,
 and hold at ff and tt, on extracted parasitics and routes the changed nets
 again, with the kept nets beside the changes and those whose wires end on
 a pin at a worker boundary. A long wire that repair_design leaves over

@@ -3,7 +3,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-source $::env(FLOW_DIR)/sram_buffers.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 
 # gate enables

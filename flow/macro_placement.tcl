@@ -14,9 +14,14 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # sram per lane tile
 # Lane p sits in tile (p mod 3, p div 3). Every SRAM stays in R0, so its
 # write port faces the lane logic below and its read port the estimator
-# slice above. The top and bottom edges carry the data pins, so an SRAM is
-# flush only with a west or east core edge, and reaches its side pins
-# through the core margin.
+# slice above. The top and bottom edges carry the data pins. The west
+# column keeps a strip of rows beside the halo for the buffers of the
+# port 0 address and control pins on its west edge: flush with the core
+# edge, those nets ran up to 223 um through the core margin and lane 0's
+# addr0[4:6] took 11 diodes each (run r24). The strip is wide enough for
+# rows with taps (14 um), and the middle column is centred between the
+# outer two, so both channels lose the same width. The east column's side
+# pins lie near its corners and stay flush.
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != $::env(SRAM_MASTER) } {
@@ -31,14 +36,16 @@ foreach inst [$block getInsts] {
   set column [expr { $lane % 3 }]
   set row [expr { $lane / 3 }]
 
+  set strip [expr { ($::env(SRAM_HALO_UM) + 16) * $dbu / $site_width * $site_width }]
   if { $column == 0 } {
-    set x $core_x0
+    set x [expr { $core_x0 + $strip }]
   } elseif { $column == 2 } {
     set x [expr { $core_x1 - $width }]
   } elseif { $row == 2 } {
     set x [expr { $notch_edge_x - $width }]
   } else {
-    set x [expr { $core_x0 + (3 * $third_x / 2 - $width / 2 - $core_x0) / $site_width * $site_width }]
+    set centre [expr { ($core_x0 + $strip + $core_x1) / 2 }]
+    set x [expr { $core_x0 + ($centre - $width / 2 - $core_x0) / $site_width * $site_width }]
   }
 
   # The top edge sits 0.8 um above a multiple of 6.9 um, the usual

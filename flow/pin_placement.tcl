@@ -10,6 +10,7 @@ set notch_y [expr { 2 * $height / 3 }]
 set margin [expr { max([$core xMin] - [$die xMin], [$core yMin] - [$die yMin]) }]
 set halo [expr { round($::env(SRAM_HALO_UM) * $dbu) }]
 set depth [expr { 1 * $dbu }]
+set beside [expr { $margin + $halo + round(($::env(SRAM_HALO_UM) + 16) * $dbu) }]
 
 # edges of the L
 # name {layer fixed_coordinate start end inward_sign vertical}
@@ -22,15 +23,16 @@ set edges [dict create \
   notch_south [list met2 $notch_y $notch_x $width -1 0]]
 
 # free gaps between sram keep-outs
-# An SRAM closer to an edge than the core margin and its halo blocks that
-# stretch of the edge.
+# An SRAM closer to an edge than the core margin, its halo and the strip
+# of rows that the west column keeps beside it blocks that stretch of the
+# edge.
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == $::env(SRAM_MASTER) } {
     lappend srams [$inst getBBox]
   }
 }
-proc edge_gaps { edge srams reach halo } {
+proc edge_gaps { edge srams reach halo beside } {
   lassign $edge layer fixed start end inward vertical
   set blocked {}
   foreach box $srams {
@@ -43,7 +45,7 @@ proc edge_gaps { edge srams reach halo } {
       set low [$box xMin]
       set high [$box xMax]
     }
-    if { $distance <= $reach && $high > $start && $low < $end } {
+    if { $distance <= $beside && $high > $start && $low < $end } {
       lappend blocked [list [expr { $low - $halo }] [expr { $high + $halo }]]
     }
   }
@@ -89,7 +91,7 @@ while { [gets $order line] >= 0 } {
   }
   set edge [dict get $edges $edge_name]
   lassign $edge layer_name fixed start end inward vertical
-  set gaps [edge_gaps $edge $srams [expr { $margin + $halo }] $halo]
+  set gaps [edge_gaps $edge $srams [expr { $margin + $halo }] $halo $beside]
   if { $gap_index >= [llength $gaps] } {
     utl::error FLW 922 "pin order line $line_number: $edge_name has [llength $gaps] gaps"
   }

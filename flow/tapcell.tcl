@@ -50,3 +50,5 @@ tapcell \
   -halo_width_x $::env(SRAM_HALO_UM) \
   -halo_width_y $::env(SRAM_HALO_UM) \
   -row_min_width 14
+
+source $::env(FLOW_DIR)/sram_buffers.tcl

@@ -52,6 +52,10 @@ export MAX_ROUTING_LAYER = met4
 # did not finish its first pass in 25 minutes at 100,000 instances. The
 # repair after global placement does the same work once.
 export GPL_TIMING_DRIVEN = 0
+# Without a cell named, buffer_ports takes the kit's delay cell
+# clkdlybuf4s15_1. Hold at the ports is repaired after the clock tree like
+# hold anywhere else, so the ports get an ordinary buffer.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
 export PLACE_DENSITY_LB_ADDON = 0.10
 # Repair and the clock tree add most cells beside the flop-dense banks
 # between the SRAM rows, where density rose from 0.45 after global
@@ -117,6 +121,11 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 10 -verbo
 # route after the third left one, so two more rounds let the flow see a
 # clean check.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The ECO's clock leaf balance removes every wire and routes every net
+# again with its own antenna rounds, so the route stage skips its own and
+# saves about half an hour (run r22: 1 h 37 min with three rounds, 68
+# minutes for the first pass in run r21).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # finish

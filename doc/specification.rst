@@ -699,7 +699,8 @@ Insertion delay and skew
 ------------------------
 
 The insertion delay from the ``clk_s`` pin to any register clock pin must not
-exceed 3.5 ns at ss, divider included. It is split into three segments:
+exceed 3.5 ns at ss, divider included. It is split into three segments, which
+the clock report judges separately:
 
 .. list-table::
    :header-rows: 1
@@ -708,13 +709,30 @@ exceed 3.5 ns at ss, divider included. It is split into three segments:
    * - Segment
      - Budget
    * - Pin buffer and clock mux
-     - 1.0 ns
+     - 0.58 ns
    * - Trunk and tree to the leaf gates
-     - 1.9 ns
+     - 2.44 ns
    * - Leaf gate and its load
-     - 0.6 ns
+     - 0.48 ns
    * - Total
      - 3.5 ns
+
+A register behind no gate is held to the sum of the last two, 2.92 ns from the
+mux output.
+
+The first split (1.0, 1.9 and 0.6 ns) was set before the tree existed. The
+tree as built (run r24, sign-off parasitics at ss) takes 0.568 ns in the pin
+buffer and mux, up to 0.902 ns in the trunk, 0.876 ns in the region stage and
+1.259 ns in the cluster stage, and 0.471 ns in the leaf gate and its load.
+The cluster stage carries the clock balance's delay cells, which hold every
+leaf within a window around the latest branches, so the stage maxima do not
+add up along one path and the tree to the gates peaks at 2.435 ns. The trunk
+cannot be shorter, because it crosses up to 1.1 mm of the L from the notch
+corner before its region buffers, and the two fixed segments are single
+cells whose delays follow their own loads. The split therefore gives the pin
+buffer and mux, and the leaf gate with its load, their measured delays
+rounded up to 10 ps, and the tree takes the rest of the 3.5 ns. The total is
+unchanged.
 
 A second gate on a register's path (0.52 ns) would not fit, which is why the
 divider enables are merged into the leaf gates.

@@ -81,6 +81,11 @@ figure = "latency_spread_s_cycles"
 value = "bench_max_latency_s_cycles - bench_min_latency_s_cycles"
 max = 0
 
+# outline at RTL freeze: the L's bounding box sized for 46% starting utilization (1826 x 1828 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3340000
+
 # drop analysis: each SRAM taken as 4 mW
 [power]
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0

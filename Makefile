@@ -264,7 +264,7 @@ write-views:
 # any step failed, so one run lists every miss. The floorplan check reads
 # the placed database, because it stops on the wires of a routed one, and
 # judges utilization against the specification's 46%.
-SIGNOFF_STEPS = finish write-views signoff-run signoff-reports floorplan-check reset-x scan-shift
+SIGNOFF_STEPS = finish write-views signoff-run signoff-reports sram-pin-report floorplan-check reset-x scan-shift
 .PHONY: signoff-steps
 signoff:
 	$(MAKE) --no-print-directory clean
@@ -307,3 +307,21 @@ signoff-reports:
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-reports: FAIL in$$failed"; exit 1; fi
+
+# SRAM pin nets at every sign-off corner in both modes: diodes, span and
+# output load
+SRAM_PIN_CORNERS = ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+.PHONY: sram-pin-report
+sram-pin-report:
+	mkdir -p $(SIGNOFF_OUT)/reports
+	@failed=""; \
+	for entry in $(SRAM_PIN_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  for mode in func shift; do \
+	    ODB=$(RESULTS)/6_final.odb CORNER=$$corner SDC=constraints/$$mode.sdc SPEF=$(SIGNOFF_OUT)/full/parasitics/$${entry#*:}.spef \
+	      SRAM_LIB=$(SRAM).lib openroad -no_init -exit -no_splash -threads $(NUM_CORES) signoff/scripts/sram_pin_report.tcl \
+	      > $(SIGNOFF_OUT)/reports/sram_pin_report_$${corner}_$$mode.log 2>&1 || failed="$$failed $${corner}_$$mode"; \
+	    tail -n 3 $(SIGNOFF_OUT)/reports/sram_pin_report_$${corner}_$$mode.log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sram-pin-report: FAIL in$$failed"; exit 1; fi

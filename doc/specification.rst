@@ -975,7 +975,20 @@ edges. The lane logic sits beside the write corner (port 0 pins on the bottom
 and left edges) and the estimator slice on the read side (port 1, top edge).
 Macros keep at least 60 um apart (the channels between the SRAMs of a tile
 row are about 200 um wide), their top edges follow the 6.9 um rule of thumb
-for sky130 SRAM rows, and channel mouths get soft blockages.
+for sky130 SRAM rows, and channel mouths get soft blockages. The east column
+is flush with the east core edge and lane 7 with the notch. The west column
+stands 26 um inside the west core edge, which leaves a 16 um strip of rows
+beside its keep-out for the buffers of the port 0 address and control pins
+on its west edge, and the middle column is centred between the outer two.
+
+Every SRAM signal pin that is not tied to a constant gets a buf_4 of its own,
+placed with the tap cells on the free sites nearest the pin just outside the
+keep-out. The buffers and their pin nets are fixed and marked dont_touch, so
+placement works around them and no repair, legalization or ECO moves them.
+The pin net then stays short enough that the SRAM's small gate area (0.06
+um2 in the run-time LEF) needs no antenna diode, and an output pin drives one
+buffer input. The east column's side pins (``addr1[1:3]`` and ``csb1``) reach
+their buffers at the nearest corner, up to about 100 um away.
 
 The ADC inputs are ordered on the west edge by the tile row of their lane, one
 row per gap below the row's SRAM, so each bus runs along one row. The rotator

@@ -65,7 +65,7 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Repair buffers on nets that cross the notch are put inside it, up to 310 um
 # from the nearest row, beyond the legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}

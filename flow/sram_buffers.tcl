@@ -6,11 +6,13 @@
 # SRAM outputs. Each signal pin gets a buffer of its own just outside the
 # halo, so that the wire on the pin stays short and the long one ends on a
 # kit cell.
-# The buffers go in with the tap cells, fixed and marked dont_touch with
-# their pin nets, so that placement works around them and neither repair
-# nor legalization moves them. Placed after global placement instead, 63
-# of them ended more than 30 um from their pin (run r22), and in run r24
-# lane 1's dout1[11] drove 75 um of wire and three diodes.
+# The buffers go in with the tap cells, fixed through global placement so
+# that the placer works around them, and their pin nets are marked
+# dont_touch so that no repair buffers or removes them. Placed after global
+# placement instead, 63 of them ended more than 30 um from their pin (run
+# r22), and in run r24 lane 1's dout1[11] drove 75 um of wire and three
+# diodes. The buffers themselves stay open to resizing: repair_design stops
+# (RSZ-3006) on a net with a dont_touch load pin.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -58,15 +60,6 @@ foreach inst [$block getInsts] {
         lappend pin_nets $iterm
     }
 }
-
-# supplies
-# global_connect skips an instance marked dont_touch, so the buffers are
-# joined to the supplies before they are marked.
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-global_connect
 
 # legalize and fix
 # Only the tap cells are placed and fixed yet, so each buffer takes the
@@ -138,7 +131,6 @@ foreach iterm $pin_nets {
     $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
     $net setDoNotTouch 1
     dict lappend taken $y [list $x [expr {$x + $width}]]
     lappend buffers $buffer

@@ -33,12 +33,52 @@ read_spef $views/stendal_hrc_$corner.spef
 
 # timing model
 # The board's driving cell is left out, because write_timing_model would
-# count it into every arc, the clock's too, and hide hold at the top.
+# count it into every arc, the clock's too, and hide hold at the top. The
+# output load is left out as well: the constraints' first timing update
+# reduces the parasitics with it, and the model's tables then add it a
+# second time (up to 38 ps on scan_out at ss, run r24's views).
 rename set_driving_cell {}
 proc set_driving_cell { args } {}
+rename set_load {}
+proc set_load { args } {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-write_timing_model -library_name stendal_hrc_$corner -cell_name stendal_hrc $views/stendal_hrc_$corner.lib
+
+# The model has one clock pin, clk_s, and write_timing_model leaves out
+# every port timed by a clock generated inside the block (run r24's models
+# had no arc on iq_*, axi_* and the clk_h and clk_q scan ports). Without
+# the generated clocks, clk_s reaches the clk_h and clk_q registers through
+# their leaf gates with the same latency, so those ports get arcs to clk_s,
+# valid on the clk_s edges that phase_h marks.
+delete_generated_clock [get_clocks {clk_h clk_q}]
+set model $views/stendal_hrc_$corner.lib
+write_timing_model -library_name stendal_hrc_$corner -cell_name stendal_hrc $model
+
+# The model writer lists the supplies as signal inputs, so they are taken
+# out. The abstract carries them.
+set file [open $model]
+set lines {}
+set supplies 0
+set skipping 0
+while { [gets $file line] >= 0 } {
+  if { [regexp {^    pin\("(VDD|VSS)"\) \{$} $line] } {
+    set skipping 1
+    incr supplies
+  }
+  if { !$skipping } {
+    lappend lines $line
+  } elseif { [regexp {^    \}$} $line] } {
+    set skipping 0
+  }
+}
+close $file
+if { $supplies != 2 } {
+  puts "write_views: FAIL $model lists $supplies of the supplies VDD and VSS as pins, 2 expected"
+  exit 1
+}
+set file [open $model w]
+puts $file [join $lines \n]
+close $file
 
 # abstract
 if { $corner ne "ss" } {

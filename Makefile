@@ -255,6 +255,11 @@ write-views:
 	    { tail -n 20 $(VIEWS)/write_views_$$corner.log; exit 1; }; \
 	done
 	grep -h "write_views:" $(VIEWS)/write_views_ss.log
+	for mode in func shift; do \
+	  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SDC=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS) SRAM_LIB=$(SRAM).lib \
+	    $(OPENROAD) flow/write_sdc.tcl > $(VIEWS)/write_sdc_$$mode.log 2>&1 || \
+	    { tail -n 20 $(VIEWS)/write_sdc_$$mode.log; exit 1; }; \
+	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/stendal_hrc.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/stendal_hrc.v
 	cp constraints/func.sdc constraints/shift.sdc flow/pin_order.cfg $(VIEWS)/

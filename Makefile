@@ -192,7 +192,12 @@ route: route-repair
 # window and which routes every net again in its guides. The routed wires
 # move the leaves' arrivals again (run r24: sinks from 2.914 to 3.280 ns
 # after the first balance as estimated, 2.893 to 3.367 ns once routed), so
-# the balance runs twice. A failed step puts the stage's base database
+# the balance runs twice. A fifth field caps the balance's route at that
+# many iterations without antenna rounds: the first balance's route, like
+# the route stage's, only gives the second balance its extraction, and
+# the wires are in place after a few iterations (run r22's detailed route:
+# 69,022 violations in the first iteration, 1,137 after the seventh, 24 of
+# its 48 minutes in the iterations after that). A failed step puts the stage's base database
 # back. The setup step at ss also repairs slew and
 # capacitance; hold is repaired at ff. flow/eco.tcl keeps the wires of every
 # net away from the changes and routes only the changed nets and those
@@ -205,7 +210,7 @@ route: route-repair
 # again too (flow/eco.tcl).
 ECO_STAMP = $(RESULTS)/5_4_eco.done
 ECO_BASE = $(RESULTS)/5_route.pre_eco.odb
-ECO_STEPS = ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
+ECO_STEPS = ss:flow/flow.sdc:0.18:balance:7 ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
 ECO_STEP_LIST = $(INPUTS)/eco_steps
 ECO_LOG = $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log
 # the flow's list of cells that repair must not use, the platform's with ours
@@ -224,9 +229,8 @@ $(ECO_STAMP): $(RESULTS)/5_route.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/clock
 	cp $(ECO_BASE) $(RESULTS)/5_route.odb
 	echo "eco: steps: $(or $(strip $(ECO_STEPS)),none)" > $(ECO_LOG)
 	for step in $(ECO_STEPS); do \
-	  corner=$${step%%:*}; rest=$${step#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; margin=$${rest%%:*}; \
-	  task=$${rest#$$margin}; task=$${task#:}; \
-	  ECO_ODB=$(RESULTS)/5_route.odb ECO_THREADS=$(NUM_CORES) ECO_CORNER=$$corner ECO_SDC=$$sdc ECO_MARGIN=$$margin ECO_TASK=$$task \
+	  set -- $$(echo $$step | tr : ' '); \
+	  ECO_ODB=$(RESULTS)/5_route.odb ECO_THREADS=$(NUM_CORES) ECO_CORNER=$$1 ECO_SDC=$$2 ECO_MARGIN=$$3 ECO_TASK=$$4 ECO_ROUTE_ITERATIONS=$$5 \
 	    ECO_SRAM_LIB=$(SRAM).lib FILL_CELLS="$(FILL_CELLS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/eco.tcl >> $(ECO_LOG) 2>&1 || \
 	    { tail -n 20 $(ECO_LOG); cp $(ECO_BASE) $(RESULTS)/5_route.odb; exit 1; }; \

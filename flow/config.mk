@@ -112,19 +112,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # detailed route
 # flow/clock_lift.tcl lifts the clock tree's long guides onto met3 and met4
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_lift.tcl
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-# Each antenna round after the detailed route is a detailed route of its
-# own: r15 ran six passes in about three hours, and r16's second pass took
-# 57 iterations. Five rounds bound the stage; what they leave stands in
-# sign-off's antenna check. The flow checks before each round and not
-# after the last: r21's three rounds found 170, 19 and 7 nets, and the
-# route after the third left one, so two more rounds let the flow see a
-# clean check.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The ECO's clock leaf balance removes every wire and routes every net
-# again with its own antenna rounds, so the route stage skips its own and
-# saves about half an hour (run r22: 1 h 37 min with three rounds, 68
-# minutes for the first pass in run r21).
+# The route stage's wires serve only the extraction of the ECO's first
+# clock leaf balance, which removes them all, so the route stops after its
+# seventh iteration and repairs no antennas. On run r22 the stage took
+# 1 h 36 min: 48 minutes of detailed route, 24 of them after the seventh
+# iteration with 1,137 violations left, and three antenna rounds. The ECO's
+# last balance routes to the end and repairs antennas in up to five
+# rounds.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 7 -drc_report_iter_step 10 -verbose 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 

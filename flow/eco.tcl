@@ -24,6 +24,13 @@ if { $task ni {repair balance} } {
   puts "eco: FAIL ECO_TASK is repair or balance, not $task"
   exit 1
 }
+# A draft route stops after a few iterations and repairs no antennas. It
+# serves only the extraction of the next balance, which removes every wire.
+set draft [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""}]
+if { $draft && $task ne "balance" } {
+  puts "eco: FAIL only a balance may end in a draft route"
+  exit 1
+}
 # Each corner with the extraction rules that sign-off uses for it; setup
 # is repaired at ss, hold at ff and tt.
 set corners {
@@ -282,7 +289,9 @@ proc route_middle {net from to} {
 if { $task eq "balance" } {
   set balance_half $margin
   source $::env(FLOW_DIR)/clock_balance.tcl
-  if { $balance_changed == 0 } {
+  # The database before the last balance holds a draft route, so that
+  # balance routes every net again even when no leaf changed.
+  if { $balance_changed == 0 && $draft } {
     puts "eco: every clock leaf within the window, the database is left as it was"
     exit 0
   }
@@ -665,7 +674,8 @@ proc restore_guides {net} {
 }
 puts "eco: [dict size $kept_guides] nets keep their wires and are left to the router as they are"
 
-set arguments [list -output_drc [file rootname $::env(ECO_ODB)].eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set iterations [expr {$draft ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+set arguments [list -output_drc [file rootname $::env(ECO_ODB)].eco_drc.rpt -droute_end_iter $iterations -verbose 1]
 # A kept wire can still end on a pin that has lost its access points, and
 # the router then stops with DRT-1231 on that pin. Its net is routed again
 # from scratch, up to 25 times: with only the changed nets routed, a
@@ -703,7 +713,7 @@ route $arguments
 
 # antennas
 # Up to five repair rounds, like the flow's after its first detailed route.
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+for {set round 1} {!$draft && $round <= 5 && [check_antennas]} {incr round} {
   # The antenna repair routes the nets of its diodes again in the global
   # router, which marks guides in crowded cells as congested, and the
   # detailed router then stops with DRT-0352 (run r24's setup step).
@@ -723,7 +733,11 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
   puts "eco: $reopened kept nets lost their wires to the antenna repair and are routed again"
   route $arguments
 }
-puts "eco: [check_antennas] nets break the antenna rule"
+if { $draft } {
+  puts "eco: draft route of $iterations iterations, antennas left to the next route"
+} else {
+  puts "eco: [check_antennas] nets break the antenna rule"
+}
 foreach name [dict keys $kept_guides] {
   restore_guides [$block findNet $name]
 }

@@ -259,6 +259,13 @@ write-views:
 	cp $(RESULTS)/6_final.v $(VIEWS)/stendal_hrc.v
 	cp constraints/func.sdc constraints/shift.sdc flow/pin_order.cfg $(VIEWS)/
 
+# the views against the database, the pin order and the block's own timing
+# at ss and ff
+.PHONY: views-check
+views-check:
+	VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(RESULTS)/6_final.odb SRAM_LIB=$(SRAM).lib \
+	  $(OPENROAD) tests/views_check/views_check.tcl
+
 # sign-off from a clean build
 # Every step runs even after a failure, and the target fails at the end if
 # any step failed, so one run lists every miss. The floorplan check reads

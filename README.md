@@ -139,7 +139,9 @@ A step leaves the
 database as it is where nothing misses. `make signoff` rebuilds everything from a clean build and
 runs the sign-off command and the project's own reports; `make
 signoff-steps` runs the same steps on what the build folder holds, redoing
-a stage only where its inputs changed.
+a stage only where its inputs changed. `make views-check` holds the views in
+`build/views` to the routed database, the pin order and the block's own
+timing at ss and ff (about 4 minutes on 4 threads).
 
 Tools the project needs, all used where they are installed:
 
@@ -160,7 +162,7 @@ Tools the project needs, all used where they are installed:
 | `tb/` | self-checking testbench (ten runs) |
 | `sim/` | behavioural model of the SRAM macro for simulation |
 | `model/` | bit-true reference model, its tests and the vector generator |
-| `tests/` | generated vectors, the four-state reset check, the floorplan check |
+| `tests/` | generated vectors, the four-state reset check, the floorplan check, the view check |
 | `constraints/` | SDC for modes func and shift |
 | `flow/` | ORFS configuration and Tcl hooks, pin order |
 | `signoff/` | sign-off configuration, limits, own timing reports |

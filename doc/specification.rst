@@ -699,7 +699,8 @@ Insertion delay and skew
 ------------------------
 
 The insertion delay from the ``clk_s`` pin to any register clock pin must not
-exceed 3.5 ns at ss, divider included. It is split into three segments:
+exceed 3.5 ns at ss, divider included. It is split into three segments, which
+the clock report judges separately:
 
 .. list-table::
    :header-rows: 1
@@ -708,13 +709,30 @@ exceed 3.5 ns at ss, divider included. It is split into three segments:
    * - Segment
      - Budget
    * - Pin buffer and clock mux
-     - 1.0 ns
+     - 0.58 ns
    * - Trunk and tree to the leaf gates
-     - 1.9 ns
+     - 2.44 ns
    * - Leaf gate and its load
-     - 0.6 ns
+     - 0.48 ns
    * - Total
      - 3.5 ns
+
+A register behind no gate is held to the sum of the last two, 2.92 ns from the
+mux output.
+
+The first split (1.0, 1.9 and 0.6 ns) was set before the tree existed. The
+tree as built (run r24, sign-off parasitics at ss) takes 0.568 ns in the pin
+buffer and mux, up to 0.902 ns in the trunk, 0.876 ns in the region stage and
+1.259 ns in the cluster stage, and 0.471 ns in the leaf gate and its load.
+The cluster stage carries the clock balance's delay cells, which hold every
+leaf within a window around the latest branches, so the stage maxima do not
+add up along one path and the tree to the gates peaks at 2.435 ns. The trunk
+cannot be shorter, because it crosses up to 1.1 mm of the L from the notch
+corner before its region buffers, and the two fixed segments are single
+cells whose delays follow their own loads. The split therefore gives the pin
+buffer and mux, and the leaf gate with its load, their measured delays
+rounded up to 10 ps, and the tree takes the rest of the 3.5 ns. The total is
+unchanged.
 
 A second gate on a register's path (0.52 ns) would not fit, which is why the
 divider enables are merged into the leaf gates.
@@ -957,7 +975,20 @@ edges. The lane logic sits beside the write corner (port 0 pins on the bottom
 and left edges) and the estimator slice on the read side (port 1, top edge).
 Macros keep at least 60 um apart (the channels between the SRAMs of a tile
 row are about 200 um wide), their top edges follow the 6.9 um rule of thumb
-for sky130 SRAM rows, and channel mouths get soft blockages.
+for sky130 SRAM rows, and channel mouths get soft blockages. The east column
+is flush with the east core edge and lane 7 with the notch. The west column
+stands 26 um inside the west core edge, which leaves a 16 um strip of rows
+beside its keep-out for the buffers of the port 0 address and control pins
+on its west edge, and the middle column is centred between the outer two.
+
+Every SRAM signal pin that is not tied to a constant gets a buf_4 of its own,
+placed with the tap cells on the free sites nearest the pin just outside the
+keep-out. The buffers and their pin nets are fixed and marked dont_touch, so
+placement works around them and no repair, legalization or ECO moves them.
+The pin net then stays short enough that the SRAM's small gate area (0.06
+um2 in the run-time LEF) needs no antenna diode, and an output pin drives one
+buffer input. The east column's side pins (``addr1[1:3]`` and ``csb1``) reach
+their buffers at the nearest corner, up to about 100 um away.
 
 The ADC inputs are ordered on the west edge by the tile row of their lane, one
 row per gap below the row's SRAM, so each bus runs along one row. The rotator

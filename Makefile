@@ -276,7 +276,7 @@ views-check:
 # any step failed, so one run lists every miss. The floorplan check reads
 # the placed database, because it stops on the wires of a routed one, and
 # judges utilization against the specification's 46%.
-SIGNOFF_STEPS = finish write-views signoff-run signoff-reports sram-pin-report floorplan-check reset-x scan-shift
+SIGNOFF_STEPS = finish write-views views-check signoff-run signoff-reports sram-pin-report floorplan-check reset-x scan-shift
 .PHONY: signoff-steps
 signoff:
 	$(MAKE) --no-print-directory clean

@@ -5,7 +5,6 @@ set script [file normalize [info script]]
 set root [file dirname [file dirname [file dirname $script]]]
 foreach name {VIEWS_DIR VIEWS_ODB SRAM_LIB} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    puts "usage: VIEWS_DIR=build/views VIEWS_ODB=6_final.odb SRAM_LIB=<run-time SRAM Liberty> openroad -exit tests/views_check/views_check.tcl"
     puts "views check: FAIL $name is not set"
     exit 1
   }
@@ -75,8 +74,7 @@ proc read_model { file } {
       set group [lindex $groups end]
       set groups [lrange $groups 0 end-1]
       if { $group eq "timing" } {
-        set arcs [dict get $model pins $pin arcs]
-        dict set model pins $pin arcs [lappend arcs $arc]
+        dict set model pins $pin arcs [linsert [dict get $model pins $pin arcs] end $arc]
       } elseif { [lindex $groups end] eq "timing" } {
         if { ![llength [dict get $table index]] && [dict exists $model templates [dict get $table template]] } {
           dict set table index [dict get $model templates [dict get $table template]]
@@ -87,11 +85,7 @@ proc read_model { file } {
     }
     if { [regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $line -> name value] } {
       switch [lindex $groups end] {
-        library {
-          if { $name eq "time_unit" } {
-            dict set model time_unit $value
-          }
-        }
+        library { if { $name eq "time_unit" } { dict set model time_unit $value } }
         type { dict set model types $type $name $value }
         bus { dict set model buses $bus $name $value }
         pin - pg_pin { dict set model pins $pin $name $value }
@@ -133,24 +127,14 @@ proc table_value { index values load } {
   return [list [expr { $y0 + $slope * ($load - $x0) }] $slope]
 }
 
-# the port a clock enters by, or the clock's name if it starts inside the block
-proc clock_pin { clock } {
-  set sources [get_property $clock sources]
-  if { [llength $sources] == 1 && [[lindex $sources 0] is_top_level_port] } {
-    return [get_full_name [lindex $sources 0]]
-  }
-  return [get_name $clock]
-}
-
 # block figures
 # A setup figure is the port-to-register delay less the capture clock's
-# latency plus the setup time, relative to the clock pin, and a hold figure
-# is the latency less the delay plus the hold time, each the worst over the
-# endpoints, as write_timing_model takes them. The port's own arrival is
-# taken off, so the port budgets and their reference registers drop out.
-# The model has one clock-to-output figure per corner, and the chip uses the
-# ss model for setup and the ff model for hold, so that figure is the late
-# arrival at ss and the early one at ff.
+# latency plus the setup time, and a hold figure is the latency less the
+# delay plus the hold time, each the worst over the endpoints, as
+# write_timing_model takes them. The port's own arrival is taken off, so the
+# port delays drop out. The model has one clock-to-output figure per corner,
+# and the chip uses the ss model for setup and the ff model for hold, so that
+# figure is the late arrival at ss and the early one at ff.
 proc block_figures { corner } {
   set figures [dict create]
   foreach port [get_ports *] {
@@ -162,7 +146,7 @@ proc block_figures { corner } {
           foreach path_end [find_timing_paths -${rf}_from $port -path_delay $side \
             -group_path_count 1000000 -endpoint_path_count 1] {
             if { [$path_end is_output_delay] } {
-              dict set figures [get_full_name [$path_end pin]] [list combinational $name] $rf 0.0
+              dict set figures [get_full_name [$path_end pin]] [list fault "from $name: input-to-output paths are not compared"] $rf 0.0
               continue
             }
             # Ends without a clock are those of the rst_n bound
@@ -177,10 +161,11 @@ proc block_figures { corner } {
             set latency [expr { [$path_end target_clk_delay] * 1e9 }]
             set margin [expr { [$path_end margin] * 1e9 }]
             set value [expr { $side eq "max" ? $delay - $latency + $margin : $latency - $delay + $margin }]
-            set key [list ${check}_$edge [clock_pin $clock]]
+            set key [list ${check}_$edge [get_full_name [get_property $clock sources]]]
             if { ![dict exists $figures $name $key $rf] || $value > [dict get $figures $name $key $rf] } {
               dict set figures $name $key $rf $value
             }
+            note_domain $name [$path_end target_clk_path]
           }
         }
       }
@@ -191,23 +176,34 @@ proc block_figures { corner } {
           foreach path_end [find_timing_paths -from $clock -${rf}_to $port -path_delay $side -endpoint_path_count 1] {
             set start [get_property $path_end startpoint]
             if { [$start is_top_level_port] } {
-              dict set figures $name [list combinational [get_full_name $start]] $rf 0.0
+              dict set figures $name [list fault "from [get_full_name $start]: input-to-output paths are not compared"] $rf 0.0
               continue
             }
             set path [$path_end path]
             if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> launch mark] || $launch ne [get_name $clock] } {
-              dict set figures $name [list unread [get_name $clock]] $rf 0.0
+              dict set figures $name [list fault "has a path from [get_name $clock] whose launching edge could not be read"] $rf 0.0
               continue
             }
             set edge_time [lindex [$clock waveform] [expr { $mark eq "^" ? 0 : 1 }]]
-            set key [list [expr { $mark eq "^" ? "rising" : "falling" }]_edge [clock_pin $clock]]
+            set key [list [expr { $mark eq "^" ? "rising" : "falling" }]_edge [get_full_name [get_property $clock sources]]]
             dict set figures $name $key $rf [expr { ([$path arrival] - $edge_time) * 1e9 }]
+            note_domain $name $path
           }
         }
       }
     }
   }
   return $figures
+}
+
+# ports whose clock passes a clk_h or clk_q leaf gate
+proc note_domain { port path } {
+  foreach pin [expr { $path eq "NULL" ? {} : [$path pins] }] {
+    set gate [get_full_name $pin]
+    if { [dict exists $::gates $gate] } {
+      dict set ::domains [dict get $::gates $gate] $port 1
+    }
+  }
 }
 
 # timing at one corner, in a session of its own
@@ -221,24 +217,47 @@ if { [info exists ::env(VIEWS_CHECK_CORNER)] } {
     read_liberty $::env(SRAM_LIB)
     read_spef $views/stendal_hrc_$corner.spef
 
-    # The model was written without the board's driving cell, so it is left
-    # out here too.
-    rename set_driving_cell {}
-    proc set_driving_cell { args } {}
+    # The constraints are read as write_views.tcl reads them, without the
+    # board's driving cell and output load. The port delays are left out, as
+    # write_timing_model sets them aside, because those on clk_h and clk_q
+    # outlive their clocks and openroad then stops on a segmentation fault.
+    foreach command {set_driving_cell set_load set_input_delay set_output_delay} {
+      rename $command sdc_$command
+      proc $command { args } {}
+    }
     set ::clock_tree_built 1
     read_sdc $root/constraints/func.sdc
+
+    # clk_h and clk_q
+    # They are removed as write_views.tcl removes them, so their registers
+    # are timed from clk_s through their leaf gates, in the frame of the model.
+    set gates [dict create]
+    set domains [dict create]
+    foreach clock {clk_h clk_q} {
+      foreach pin [get_property [get_clocks $clock] sources] {
+        dict set gates [get_full_name $pin] $clock
+      }
+    }
+    delete_generated_clock [get_clocks {clk_h clk_q}]
+    foreach command {set_input_delay set_output_delay} {
+      rename $command {}
+      rename sdc_$command $command
+    }
+    set_input_delay 0 -clock clk_s [all_inputs -no_clocks]
+    set_output_delay 0 -clock clk_s [all_outputs]
 
     set model [read_model $views/stendal_hrc_$corner.lib]
     if { [dict get $model time_unit] ne "1ns" || [dict get $model load_unit] ne "1,pF" } {
       error "stendal_hrc_$corner.lib is in [dict get $model time_unit] and [dict get $model load_unit], not 1ns and 1,pF"
     }
 
-    # The figures keep func.sdc's derates, as sign-off does.
-    # write_timing_model sets derates aside, so each miss also gives the
-    # block's figure without them.
+    # The models carry no OCV derate, because the chip's timing derates the
+    # model as it derates any cell. They are held to the block's figures
+    # without the derates, and the largest difference to the derated figures
+    # is printed, so that the margin stays in view.
     set derated [block_figures $corner]
     unset_timing_derate
-    set without_derates [block_figures $corner]
+    set measured [block_figures $corner]
   } message] } {
     miss $group $message
     group_result $group 0 "the comparison could not run"
@@ -246,66 +265,61 @@ if { [info exists ::env(VIEWS_CHECK_CORNER)] } {
   }
 
   # tolerance
-  # The model prints figures to 0.00001 ns, so each is rounded by up to
-  # 0.000005 ns, and each of the four terms of a block figure carries up to
-  # 0.00000095 ns of float rounding below 32 ns: 0.0000088 ns in all, taken
-  # as 0.00001 ns. OpenSTA counts an output pin's capacitance into its net,
-  # so a clock-to-output table is read at the model pin's capacitance plus
-  # the port load. That capacitance is printed to 0.0001 pF, which adds the
-  # table's slope times 0.00005 pF. Interpolation adds nothing, because the
-  # table's load points are those of the driving cell's own table, which is
-  # linear between them at a given input slew.
+  # The model prints figures to 0.00001 ns, and the four terms of a block
+  # figure carry up to 0.00000095 ns of float rounding each: 0.0000088 ns,
+  # taken as 0.00001 ns. Clock-to-output is read at the model pin
+  # capacitance with no load added, the one point at which the table holds
+  # the block's own arrival, because at an added load it leaves out the wire
+  # from driver to port (4.5 ps on phase_h at 0.010 pF at ss, run r24). The
+  # capacitance is printed to 0.0001 pF and the tables were built up to
+  # 0.0000031 pF away from it (run r24), so the slope times 0.000055 pF is
+  # added. Interpolation adds nothing, because the load points are the
+  # driving cell's own, between which its table is linear at a given slew.
   set tolerance 0.00001
-  set load_tolerance 0.00005
+  set load_tolerance 0.000055
 
   set model_pins [dict get $model pins]
   set compared 0
-  foreach name [lsort -unique [concat [dict keys $derated] [dict keys $model_pins]]] {
+  set largest {input {0 none} output {0 none}}
+  foreach name [lsort -unique [concat [dict keys $measured] [dict keys $model_pins]]] {
     set modelled [dict create]
     if { [dict exists $model_pins $name] } {
       foreach arc [dict get $model_pins $name arcs] {
         # The clock pin's insertion delay arcs are not port figures.
-        if { [dict get $arc timing_type] in {min_clock_tree_path max_clock_tree_path} } {
-          continue
+        if { [dict get $arc timing_type] ni {min_clock_tree_path max_clock_tree_path} } {
+          dict set modelled [list [dict get $arc timing_type] [dict get $arc related_pin]] [dict get $arc tables]
         }
-        dict set modelled [list [dict get $arc timing_type] [dict get $arc related_pin]] [dict get $arc tables]
       }
     }
-    set measured [expr { [dict exists $derated $name] ? [dict get $derated $name] : {} }]
-    foreach key [lsort -unique [concat [dict keys $measured] [dict keys $modelled]]] {
+    set figures [expr { [dict exists $measured $name] ? [dict get $measured $name] : {} }]
+    foreach key [lsort -unique [concat [dict keys $figures] [dict keys $modelled]]] {
       lassign $key type related
-      if { $type eq "combinational" } {
-        miss $group "$name from $related: input-to-output paths are not compared"
-        continue
-      }
-      if { $type eq "unread" } {
-        miss $group "$name: the launching edge of a path from $related could not be read"
+      if { $type eq "fault" } {
+        miss $group "$name $related"
         continue
       }
       if { ![dict exists $modelled $key] } {
-        if { [get_ports -quiet $related] eq "" } {
-          miss $group "$name $type: the block times it against $related, a clock from inside the block, and the model has no arc"
-        } else {
-          miss $group "$name $type $related: the block times it, the model has no arc"
-        }
+        miss $group "$name $type $related: the block times it, the model has no arc"
         continue
       }
-      if { ![dict exists $measured $key] } {
+      if { ![dict exists $figures $key] } {
         miss $group "$name $type $related: the model has an arc, the block no such path"
         continue
       }
 
       incr compared
       set tables [dict get $modelled $key]
+      set kind input
       set load 0.0
       set table_names {rise rise_constraint fall fall_constraint}
       if { [string match *_edge $type] } {
+        set kind output
+        set load [dict get $model_pins $name capacitance]
         set table_names {rise cell_rise fall cell_fall}
-        set load [expr { [dict get $model_pins $name capacitance] + [sta::port_ext_pin_cap [get_ports $name] max] * 1e12 }]
       }
       set worst ""
       foreach {rf table_name} $table_names {
-        set in_block [dict exists $measured $key $rf]
+        set in_block [dict exists $figures $key $rf]
         set in_model [dict exists $tables $table_name]
         if { !$in_block && !$in_model } {
           continue
@@ -321,16 +335,17 @@ if { [info exists ::env(VIEWS_CHECK_CORNER)] } {
           continue
         }
         lassign [table_value [dict get $table index] [lindex $values 0] $load] value slope
-        set block_value [dict get $measured $key $rf]
+        set block_value [dict get $figures $key $rf]
         set difference [expr { $value - $block_value }]
         if { abs($difference) > $tolerance + abs($slope) * $load_tolerance
           && ($worst eq "" || abs($difference) > abs([lindex $worst 0])) } {
-          set plain none
-          if { [dict exists $without_derates $name $key $rf] } {
-            set plain [format %.5f [dict get $without_derates $name $key $rf]]
+          set worst [list $difference [format "%s: model %.5f, block %.5f ns" $rf $value $block_value]]
+        }
+        if { [dict exists $derated $name $key $rf] } {
+          set margin [expr { $value - [dict get $derated $name $key $rf] }]
+          if { abs($margin) > abs([lindex [dict get $largest $kind] 0]) } {
+            dict set largest $kind [list $margin "$name $type, $rf"]
           }
-          set worst [list $difference [format "%s: model %.5f, block %.5f ns, %s without the derates" \
-            $rf $value $block_value $plain]]
         }
       }
       if { $worst ne "" } {
@@ -338,31 +353,27 @@ if { [info exists ::env(VIEWS_CHECK_CORNER)] } {
       }
     }
   }
-  group_result $group 0 "$compared figures at $liberty, tolerance $tolerance ns, for clock-to-output also $load_tolerance pF times the table's slope"
+
+  set counts [lmap clock {clk_h clk_q} { expr { [dict exists $domains $clock] ? [dict size [dict get $domains $clock]] : 0 } }]
+  puts [format "views check: %s: note, the arcs of %d ports on clk_h and %d on clk_q are related to clk_s and hold on the clk_s edges that phase_h marks" \
+    $group {*}$counts]
+  puts [format "views check: %s: note, against the derated block the model differs by up to %+.5f ns on inputs (%s) and %+.5f ns on clock-to-output (%s)" \
+    $group {*}[dict get $largest input] {*}[dict get $largest output]]
+  group_result $group 0 "$compared figures at $liberty without the derates, clock-to-output at the model pin capacitance, tolerance $tolerance ns plus $load_tolerance pF times the table's slope"
   exit [expr { $misses > 0 }]
 }
 
 # files
 set before $misses
 foreach file {stendal_hrc.gds stendal_hrc.lef stendal_hrc_ss.lib stendal_hrc_ff.lib stendal_hrc.v
-  stendal_hrc_ss.spef stendal_hrc_ff.spef func.sdc shift.sdc pin_order.cfg} {
+  stendal_hrc_ss.spef stendal_hrc_ff.spef func.sdc shift.sdc stendal_hrc_func.sdc stendal_hrc_shift.sdc pin_order.cfg} {
   if { ![file isfile $views/$file] || [file size $views/$file] == 0 } {
     miss files "$views/$file is missing or empty"
   }
 }
 foreach {copy source} {func.sdc constraints/func.sdc shift.sdc constraints/shift.sdc pin_order.cfg flow/pin_order.cfg} {
-  if { [catch {
-    set texts {}
-    foreach file [list $views/$copy $root/$source] {
-      set channel [open $file]
-      lappend texts [read $channel]
-      close $channel
-    }
-    if { [lindex $texts 0] ne [lindex $texts 1] } {
-      miss files "$copy differs from $source"
-    }
-  } message] } {
-    miss files $message
+  if { [catch { exec cmp -s $views/$copy $root/$source }] } {
+    miss files "$copy differs from $source"
   }
 }
 
@@ -394,7 +405,7 @@ foreach corner {ss ff} {
     miss files "stendal_hrc_$corner.spef names design '$design', not stendal_hrc"
   }
 }
-group_result files $before "10 views, the SDC and pin order as in this checkout, stendal_hrc in the GDS and SPEF"
+group_result files $before "12 views, the SDC and pin order as in this checkout, stendal_hrc in the GDS and SPEF"
 
 # ports
 # Signal ports are held to the database's by name, direction and bus width.
@@ -456,9 +467,8 @@ if { [catch { open $views/stendal_hrc.lef } channel] } {
     switch -regexp -matchvar match -- [string trim $line] {
       {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} {
         if { $section eq "pin" } {
-          set rects [dict get $lef_pins $pin rects]
-          lappend rects [list $layer {*}[lmap value [lrange $match 1 4] { expr { round($value * $lef_units) } }]]
-          dict set lef_pins $pin rects $rects
+          set rect [list $layer {*}[lmap value [lrange $match 1 4] { expr { round($value * $lef_units) } }]]
+          dict update lef_pins $pin entry { dict lappend entry rects $rect }
         }
       }
       {^LAYER\s+(\S+)\s*;$} { set layer [lindex $match 1] }
@@ -469,16 +479,8 @@ if { [catch { open $views/stendal_hrc.lef } channel] } {
       }
       {^(DIRECTION|USE)\s+(\w+)\s*;$} { dict set lef_pins $pin [string tolower [lindex $match 1]] [string tolower [lindex $match 2]] }
       {^OBS$} { set section obs }
-      {^END\s+(\S+)$} {
-        if { $section eq "pin" && [lindex $match 1] eq $pin } {
-          set section ""
-        }
-      }
-      {^END$} {
-        if { $section eq "obs" } {
-          set section ""
-        }
-      }
+      {^END\s+(\S+)$} { if { $section eq "pin" && [lindex $match 1] eq $pin } { set section "" } }
+      {^END$} { if { $section eq "obs" } { set section "" } }
       {^DATABASE\s+MICRONS\s+(\d+)\s*;$} { set lef_units [lindex $match 1] }
       {^SIZE\s+(\S+)\s+BY\s+(\S+)\s*;$} { set size [lmap value [lrange $match 1 2] { expr { round($value * $lef_units) } }] }
       {^(VERSION|BUSBITCHARS|DIVIDERCHAR|MACRO|FOREIGN|CLASS|UNITS|PORT)\M} -
@@ -610,16 +612,13 @@ lassign $size width height
 set notch_x [expr { 2 * $width / 3 }]
 set notch_y [expr { 2 * $height / 3 }]
 set edge_layers {west met3 east met3 notch_west met3 south met2 north met2 notch_south met2}
-proc on_edge { edge x0 y0 x1 y1 } {
-  global width height notch_x notch_y
-  switch $edge {
-    west { return [expr { $x0 == 0 }] }
-    east { return [expr { $x1 == $width && $y1 <= $notch_y }] }
-    notch_west { return [expr { $x1 == $notch_x && $y0 >= $notch_y }] }
-    south { return [expr { $y0 == 0 }] }
-    north { return [expr { $y1 == $height && $x1 <= $notch_x }] }
-    notch_south { return [expr { $y1 == $notch_y && $x0 >= $notch_x }] }
-  }
+set edge_tests {
+  west {$x0 == 0}
+  east {$x1 == $width && $y1 <= $notch_y}
+  notch_west {$x1 == $notch_x && $y0 >= $notch_y}
+  south {$y0 == 0}
+  north {$y1 == $height && $x1 <= $notch_x}
+  notch_south {$y1 == $notch_y && $x0 >= $notch_x}
 }
 
 set assigned [dict create]
@@ -683,7 +682,7 @@ foreach name [concat [dict keys $reference] [dict keys $supplies]] {
     if { $layer ne [dict get $edge_layers $edge] } {
       lappend faults "on $layer, not [dict get $edge_layers $edge]"
     }
-    if { ![on_edge $edge $x0 $y0 $x1 $y1] } {
+    if { ![expr [dict get $edge_tests $edge]] } {
       lappend faults [format "at (%.3f %.3f %.3f %.3f) um, off the %s edge" \
         {*}[lmap value [list $x0 $y0 $x1 $y1] { expr { double($value) / $lef_units } }] $edge]
     }
@@ -708,8 +707,8 @@ foreach corner {ss ff} {
     if { [string match "views check: miss *" $line] } {
       incr misses
       puts $line
-    } elseif { [string match "views check: timing $corner: *" $line] } {
-      set finished 1
+    } elseif { [regexp "^views check: timing $corner: (note|pass|FAIL)" $line -> kind] } {
+      set finished [expr { $kind ne "note" }]
       puts $line
     } else {
       set output [lrange [lappend output $line] end-4 end]

@@ -139,9 +139,10 @@ A step leaves the
 database as it is where nothing misses. `make signoff` rebuilds everything from a clean build and
 runs the sign-off command and the project's own reports; `make
 signoff-steps` runs the same steps on what the build folder holds, redoing
-a stage only where its inputs changed. `make views-check` holds the views in
-`build/views` to the routed database, the pin order and the block's own
-timing at ss and ff (about 4 minutes on 4 threads).
+a stage only where its inputs changed. `make views-check`, one of those
+steps, holds the views in `build/views` (or `VIEWS`) to the routed database,
+the pin order and the block's own timing at ss and ff (about 6 minutes on 2
+threads).
 
 Tools the project needs, all used where they are installed:
 

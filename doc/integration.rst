@@ -83,22 +83,35 @@ corner are written in separate sessions.
    * - ``stendal_hrc_ff.spef``
      - Parasitics extracted at minimum RC, for ff_n40C_1v95
    * - ``func.sdc``, ``shift.sdc``
-     - Constraints of modes func and shift
+     - Constraints of modes func and shift, as the block reads them
+   * - ``stendal_hrc_func.sdc``, ``stendal_hrc_shift.sdc``
+     - The same constraints resolved to plain SDC
    * - ``pin_order.cfg``
      - Pin order by edge and gap between the SRAMs
 
-The timing models of run r24 carry arcs only for the ports whose registers
-are on clk_s, which are ``adc_data``, ``adc_valid``, ``phase_h``, ``rst_n``,
-``scan_in[3:0]`` and ``scan_out[2:0]``. They give the clk_s insertion as a
-clock tree path of 2.695 to 3.140 ns at ss and 0.968 to 1.151 ns at ff. The
-ports timed against clk_h (``iq_*`` and ``axi_*``) and the other scan ports
-have no arcs in the models. They must be timed at the chip level on the
-netlist and SPEF, with clk_h and clk_q defined as in ``func.sdc`` (generated
-clocks on the outputs of the leaf clock gates). The models also give
-``rst_n`` a setup arc to clk_s, although its release is synchronized inside
-the block. Both SDC files source the helper of the installed sign-off
-command (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, and they can be
-read only where that command is installed.
+The timing models have one clock pin, ``clk_s``. They are written with the
+generated clocks removed, so the registers of clk_h and clk_q are reached
+from ``clk_s`` through their leaf gates with the same latency, and the
+ports timed by clk_h and clk_q (``iq_*``, ``axi_*`` and the scan ports of
+the chains on those clocks) get arcs related to ``clk_s`` as well. Such an
+arc holds only on the clk_s edges that ``phase_h`` marks for clk_h, so the
+chip times these ports with a multicycle of 2 against clk_s, which is the
+relation that the correlator and the AXI interconnect already follow. The
+models carry no OCV derate, and the chip's timing applies its own derate to
+them as to any cell. Without it, the models would be optimistic against the
+block's own derated timing by up to 0.24 ns on an input constraint and 0.28
+ns on a clock-to-output arc at ss, and by up to 0.08 ns and 0.10 ns at ff
+(the view check on models written from run r24's database). The board's driving cell and the 10 fF output load of
+the block's constraints are left out of the models, and the supplies are
+not listed as pins. The models give ``rst_n`` a setup arc to clk_s,
+although its release is synchronized inside the block.
+
+``func.sdc`` and ``shift.sdc`` are the block's own constraints. They source
+the helper of the installed sign-off command (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, so they can be read only where that command is
+installed. ``stendal_hrc_func.sdc`` and ``stendal_hrc_shift.sdc`` hold the
+same constraints written out by OpenSTA with the reference pins of the port
+delays resolved, for use at the chip level.
 
 The views of run r24 come from a layout that is not signed off.
 

@@ -117,32 +117,43 @@ the flow through global placement with the constraint and floorplan checks,
 the eight chains of that placement in Icarus. It takes about 9 minutes on 3
 cores.
 
-`make place` runs the flow through detailed placement (about 25 minutes on 12
-threads, most of it in repair_design), and `make placed-timing` reads the placed
-timing in both modes. `make route-repair` adds the clock tree and the
-global route with its antenna repair, and then repairs timing on the
-global route's database and parasitics, one corner and one mode a
-session: slew (to 65% of its limit), capacitance and setup at ss with a 0.4 ns margin, hold at ff
-and tt in modes func (0.08 ns) and shift (0.12 and 0.2 ns), setup at ss
-once more, and last the antennas on the final global routes (at a 50%
-ratio margin) with slew, capacitance and setup (0.4 ns) after their diodes,
-and the diodes once more on the nets that those repairs routed again. The detailed
-route is followed by at most five antenna rounds. `make route`, `make eco`, `make finish` and `make views` continue to
-the hand-off views. The ECO stage first balances the clock leaves twice on extracted
-parasitics, each time routing every net again in its guides (about 1 h 30
-min and 1 h 15 min on 12 threads), then repairs slew, capacitance and setup at ss,
-and hold at ff and tt, on extracted parasitics and routes the changed nets
-again, with the kept nets beside the changes and those whose wires end on
-a pin at a worker boundary. A long wire that repair_design leaves over
-the slew limit gets a buffer halfway along its route (review finding T6).
-A step leaves the
-database as it is where nothing misses. `make signoff` rebuilds everything from a clean build and
-runs the sign-off command and the project's own reports; `make
-signoff-steps` runs the same steps on what the build folder holds, redoing
-a stage only where its inputs changed. `make views-check`, one of those
-steps, holds the views in `build/views` (or `VIEWS`) to the routed database,
-the pin order and the block's own timing at ss and ff (about 6 minutes on 2
-threads).
+`make place` runs the flow through detailed placement (about 25 minutes,
+most of it in repair_design on one thread), and `make placed-timing` reads
+the placed timing in both modes. Each SRAM signal pin gets a buffer beside
+it with the tap cells, fixed through global placement, and its pin net is
+kept from repair (review finding T7). `make route-repair` adds the clock
+tree and the global route with its antenna repair, and then repairs timing
+on the global route's database and parasitics, one corner and one mode a
+session: slew (to 65% of its limit), capacitance and setup at ss with a
+0.4 ns margin, hold at ff and tt in modes func (0.08 ns) and shift (0.12
+and 0.2 ns), setup at ss once more, and last the antennas on the final
+global routes (at a 50% ratio margin) with slew, capacitance and setup
+(0.4 ns) after their diodes. `make route`, `make eco`, `make finish` and
+`make views` continue to the hand-off views. The route stage's detailed
+route stops after seven iterations, because its wires only feed the
+extraction of the ECO's first clock leaf balance, which removes every
+wire. The ECO balances the clock leaves twice on extracted parasitics,
+each time routing every net again in its guides, the first time again as
+a seven-iteration draft and the second time to the end with up to five
+antenna rounds. It then repairs slew, capacitance and setup at ss, and
+hold at ff in both modes, on extracted parasitics and routes the changed
+nets again, with the kept nets beside the changes and those whose wires
+end on a pin at a worker boundary. A long wire that repair_design leaves
+over the slew limit gets a buffer halfway along its route (review finding
+T6). A step leaves the database as it is where nothing misses.
+
+`make signoff` rebuilds everything from a clean build and runs the sign-off
+command and the project's own reports: the clock report and the
+cross-ratio report at ss and ff, the SRAM pin report at ss, tt and ff in
+both modes, the floorplan check against 46%, the four-state reset check and
+the scan flush. `make signoff-steps` runs the same steps on what the build
+folder holds, redoing a stage only where its inputs changed. `make views`
+writes the hand-off views into `build/views`: GDS, abstract LEF, timing
+models at ss and ff, netlist, SPEF at ss and ff, the constraints of both
+modes as written and resolved to plain SDC, and the pin order. `make
+views-check`, one of the sign-off steps, holds those views to the routed
+database, the pin order and the block's own timing at ss and ff (about 6
+minutes on 2 threads).
 
 Tools the project needs, all used where they are installed:
 

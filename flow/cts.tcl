@@ -83,13 +83,16 @@ proc add_driver {master name net_name point sinks} {
 
 # clock mux
 # The mux is locked beside the clk_s pin, where the trunk starts, so that
-# the port drives no long wire.
+# the port drives no long wire. The wider cell is legalized before it is
+# locked: placed beside a tap cell, the mux2_8 overlapped it (run r25's
+# first clock tree).
 set root_net [$block findNet clk_root]
 if {$root_net eq "NULL"} {
     error "net clk_root not found"
 }
 set mux [[$root_net getFirstOutput] getInst]
 replace_cell [$mux getName] sky130_fd_sc_hd__mux2_8
+detailed_placement
 $mux setPlacementStatus LOCKED
 
 # leaf clock gates

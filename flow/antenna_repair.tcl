@@ -7,7 +7,8 @@
 # Each round reroutes the repaired nets through the congestion that the
 # first route left, which more rounds of rip-up cannot clear, so the
 # reroutes get 5 congestion rounds instead of the route's 30.
+source $::env(FLOW_DIR)/sram_antennas.tcl
 grt::set_congestion_iterations 5
-repair_antennas -iterations 5 -ratio_margin 50 -allow_congestion
+repair_antennas_with_sram_nets -iterations 5 -ratio_margin 50 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -713,11 +713,12 @@ route $arguments
 
 # antennas
 # Up to five repair rounds, like the flow's after its first detailed route.
+source $::env(FLOW_DIR)/sram_antennas.tcl
 for {set round 1} {!$draft && $round <= 5 && [check_antennas]} {incr round} {
   # The antenna repair routes the nets of its diodes again in the global
   # router, which marks guides in crowded cells as congested, and the
   # detailed router then stops with DRT-0352 (run r24's setup step).
-  repair_antennas -allow_congestion
+  repair_antennas_with_sram_nets -allow_congestion
   # A diode placed over a kept wire takes that wire away, and a net
   # without guides is not routed: on r22's routed database the diode
   # beside the long-wire buffer left capture_write_address[0] open at

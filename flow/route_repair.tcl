@@ -73,12 +73,13 @@ if { $check ne "antenna" } {
 # first detailed route, r15 199). This step repairs the final routes, with
 # the margin as ratio margin in percent.
 if { $check eq "antenna" } {
+  source $::env(FLOW_DIR)/sram_antennas.tcl
   set before [check_antennas]
   puts "route repair: antenna, $before nets over the rule on the final global routes, ratio margin $margin%"
   if { $measure } { exit 0 }
   if { $before > 0 } {
     grt::set_congestion_iterations 5
-    repair_antennas -iterations 5 -ratio_margin $margin -allow_congestion
+    repair_antennas_with_sram_nets -iterations 5 -ratio_margin $margin -allow_congestion
   }
   # The diodes load their nets: run r15's antenna repair after the timing
   # repair left 1,276 diode pins over the slew limit at sign-off. Slew and
@@ -114,7 +115,7 @@ if { $check eq "antenna" } {
   set again [check_antennas]
   puts "route repair: antenna, $again nets over the rule after the slew and setup repair"
   if { $again > 0 } {
-    repair_antennas -iterations 5 -ratio_margin $margin -allow_congestion
+    repair_antennas_with_sram_nets -iterations 5 -ratio_margin $margin -allow_congestion
     check_placement -verbose
   }
   estimate_parasitics -global_routing

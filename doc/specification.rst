@@ -1137,6 +1137,7 @@ proved by a tool.
        or fewer. CTRL.DP_RESET stays set for at least two clk_h cycles,
        because the AXI slave takes no new write until the previous write's
        response has been accepted, so ``clear`` lasts at least four.
+
 The targets are measured as follows.
 
 .. list-table::

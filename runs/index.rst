@@ -260,6 +260,16 @@ something are listed below the table.
      - none (rule deck and routing check); LVS matched; no antenna net
      - 0.827 (sign-off, final)
      - 53,210 synthesized
+   * - r25
+     - ``make signoff`` from an empty build folder at a6da58d (14 threads), stopped in the clock tree (DPL-0033); ``make signoff-steps`` from its placement at f2e110e, stopped in the global route's antenna repair (ODB-0373); again at 0e929f4 from the clock tree
+     - post-route ECO (see the record)
+     - +0.311 after the route repair, global-route parasitics
+     - not read
+     - +0.080 at ff after the route repair, global-route parasitics
+     - none
+     - 774 after the draft route (seven iterations), as planned
+     - not read
+     - 53,210 synthesized
 
 Records
 -------
@@ -283,3 +293,4 @@ Records
 - `r22-trunk-reach-and-slew-margin.rst <r22-trunk-reach-and-slew-margin.rst>`_: region buffers within the trunk's reach, slew repaired to 65% of its limit before the detailed route, setup after the antenna step's diodes, five antenna rounds, and a sign-off with timing and antennas met and 3 slew pins open
 - `r23-eco-route-and-signoff-pass.rst <r23-eco-route-and-signoff-pass.rst>`_: the ECO's open net after its antenna round, the long-wire buffer placed on the route, and the first passing sign-off, with the clock skew and cross-ratio reports still open
 - `r24-clock-leaf-balance.rst <r24-clock-leaf-balance.rst>`_: why the clock leaves are balanced on the routed database, the balance run twice with every net routed again, the ECO route stopped on congested guides, and the skew and cross-ratio reports passing with one SRAM pin over its capacitance limit
+- `r25-sram-pin-buffers-and-draft-routes.rst <r25-sram-pin-buffers-and-draft-routes.rst>`_: the SRAM pin buffers placed at the floorplan, buf_2 port buffers, draft routes where the next balance removes the wires, three stops on the way and the stage times

@@ -100,9 +100,23 @@ and every cross-ratio endpoint at ss and ff, the antenna rule, the rule
 deck, LVS and the routing check.
 
 Open, each with its figure in `signoff/pending` (run r24): one SRAM output
-pin over its capacitance limit in sign-off, the tree's segment budget in
-the clock report (2.42 to 2.44 ns against 1.9 ns to the gates), and
-starting utilization (37.8% against 46%).
+pin over its capacitance limit in sign-off, the clock report's segment
+budget (2.42 to 2.44 ns against 1.9 ns to the gates, before the split was
+re-derived as 0.58, 2.44 and 0.48 ns from the built tree), starting
+utilization (37.8% against 46%) and the outline goal of the limits (die
+area 3,670,401 um2 against at most 3,340,000 um2, the same cause).
+
+The block is not signed off while any row of `signoff/pending` stands. No
+`make signoff` has yet run from an empty build folder to its end at one
+commit with the present flow: run r25 (runs/r25-sram-pin-buffers-and-draft-routes.rst)
+found three faults of the new SRAM pin buffers and clock mux handling on
+its way, each fixed, and its figures are partial.
+
+## Release
+
+Release 1.0 has not been cut, because no clean `make signoff` run with the
+present flow has finished. The release is cut from such a run, with
+`signoff run signoff/stendal_hrc.toml --release` on its build.
 
 ## Building and testing
 

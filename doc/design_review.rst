@@ -401,7 +401,11 @@ that covers its fix.
        column stands 26 um inside the core edge so that its side pins have
        rows beside them. At the floorplan the farthest buffer is 97.6 um
        from its pin (an east-column side pin, whose SRAM stays flush), and
-       36 pin nets are no longer 150 to 232 um long.
+       36 pin nets are no longer 150 to 232 um long. After detailed
+       placement in run r25, 101 stood more than 25 um away (the legalizer
+       moves upsized ones up to about 40 um), and lane 1's dout1[2] took
+       four diodes on a global route that detoured through the crowded
+       read side, so the finding stays open.
      - SRAM pin report at ss, tt and ff in both modes in ``make signoff``
        (run r24's database fails it with 14 misses); run r25
    * - T8

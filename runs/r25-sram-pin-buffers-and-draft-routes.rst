@@ -149,3 +149,22 @@ placement from the third attempt, the rest from the continuation):
    * - First clock leaf balance with its route
      - 32 min (draft)
      - 1 h 28 min (r24)
+
+Where the run stood
+-------------------
+
+The second balance's route, which routes every net to the end, began at
+70,814 violations and stood at 96 after its sixteenth iteration and 283
+after its seventeenth, when the session ended and stopped the run. Run
+r24's corresponding route had been clean after 17 iterations. Its
+antenna rounds, the setup and hold steps, the final stage, the views and
+the sign-off steps did not run, so this run gives no sign-off, clock
+report, cross-ratio or SRAM pin figure. The worst setup slack on the
+first balance's draft route was +0.283 ns at ss on the ECO's own
+extraction. The change in repair_design's time after global placement (31
+minutes against r22's 24) was not traced; other jobs shared the
+machine during it.
+
+Not checked here: the draft routes' effect on the final skew, since the
+last route did not finish; hold on the ports with buf_2 after the detailed
+route; the views and the view check on this layout.

@@ -76,11 +76,11 @@ clean:
 	rm -rf $(BUILD)/results/sky130hd/stendal_hrc $(BUILD)/logs/sky130hd/stendal_hrc \
 		$(BUILD)/reports/sky130hd/stendal_hrc $(BUILD)/objects/sky130hd/stendal_hrc $(BUILD)/sram
 
-# ci: function, the four-state reset check, the flow through global placement, the early sign-off and a scan flush
-.PHONY: ci model-test function reset-x early scan-shift
+# ci: function, the four-state reset check, the tap count check, the flow through global placement, the early sign-off and a scan flush
+.PHONY: ci model-test function reset-x taps early scan-shift
 SIGNOFF_OUT = $(BUILD)/signoff
 
-ci: model-test function reset-x ci-flow early
+ci: model-test function reset-x taps ci-flow early
 	$(MAKE) scan-shift PLACED=3_ci_legal
 
 model-test:
@@ -91,6 +91,9 @@ function:
 
 reset-x:
 	tests/reset_x/run.sh
+
+taps:
+	tests/taps/run.sh
 
 scan-shift:
 	BUILD=$(BUILD) SCAN_ODB=$(RESULTS)/$(PLACED).odb tests/scan_shift/run.sh

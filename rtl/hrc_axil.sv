@@ -64,6 +64,11 @@ module hrc_axil
   input  logic [LANES-1:0][TAPS-1:0][TAP_WIDTH-1:0] tap_active
 );
 
+  // the estimator and the fir are built for three taps alone
+  if (TAPS != 3) begin : gen_taps_check
+    $error("only TAPS = 3 is supported");
+  end
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 

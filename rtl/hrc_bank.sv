@@ -30,6 +30,11 @@ module hrc_bank
   output logic [TAPS-1:0][TAP_WIDTH-1:0] tap_active
 );
 
+  // the estimator and the fir are built for three taps alone
+  if (TAPS != 3) begin : gen_taps_check
+    $error("only TAPS = 3 is supported");
+  end
+
   // byte lanes of one register field at bit offset low
   function automatic logic [15:0] merge(
     input logic [15:0] previous,

@@ -99,6 +99,8 @@ module hrc_estimator (
   logic signed [34:0] total_next;
   logic signed [31:0] gain_mean;
   logic signed [31:0] skew_mean;
+  logic [4:0] gain_shift_held;
+  logic [4:0] delay_shift_held;
   logic signed [33:0] gain_half;
   logic signed [33:0] delay_half;
   logic signed [33:0] centred;
@@ -354,8 +356,18 @@ module hrc_estimator (
   assign total_next = (step[0] ? gain_total : skew_total) + 35'(operand);
   assign gain_mean = gain_total[34:3];
   assign skew_mean = skew_total[34:3];
-  assign gain_half = (gain_shift == 5'd0) ? 34'sd0 : (34'sd1 <<< (gain_shift - 5'd1));
-  assign delay_half = (delay_shift == 5'd0) ? 34'sd0 : (34'sd1 <<< (delay_shift - 5'd1));
+  assign gain_half = (gain_shift_held == 5'd0) ? 34'sd0 : (34'sd1 <<< (gain_shift_held - 5'd1));
+  assign delay_half = (delay_shift_held == 5'd0) ? 34'sd0 : (34'sd1 <<< (delay_shift_held - 5'd1));
+
+  // step size of the whole update
+  // a STEP write can complete between the rounding and the shift of one lane, so both shifts
+  // are held from the start of SUM.
+  always_ff @(posedge update_clock) begin
+    if (stage == SUM && step == 11'd0) begin
+      gain_shift_held <= gain_shift;
+      delay_shift_held <= delay_shift;
+    end
+  end
 
   // lane mean of each term
   // a gain or delay shared by every lane is invisible to the neighbour reconstruction, and the
@@ -390,9 +402,9 @@ module hrc_estimator (
     end
 
     if (updating && update_phase == 4'd2) begin
-      shifted <= centred >>> gain_shift;
+      shifted <= centred >>> gain_shift_held;
     end else if (updating && update_phase == 4'd6) begin
-      shifted <= centred >>> delay_shift;
+      shifted <= centred >>> delay_shift_held;
     end
   end
 

@@ -14,6 +14,11 @@ module hrc_fdfir
   output logic sample_valid_out
 );
 
+  // the estimator and the fir are built for three taps alone
+  if (TAPS != 3) begin : gen_taps_check
+    $error("only TAPS = 3 is supported");
+  end
+
   localparam int WIDTH = TAP_WIDTH + ADC_WIDTH + 2;
   localparam int DIGITS = ADC_WIDTH / 2;
   localparam int ROWS = TAPS * (DIGITS + 1) + 1;

@@ -38,6 +38,11 @@ module stendal_hrc
   output logic [1:0] axi_rresp
 );
 
+  // the estimator and the fir are built for three taps alone
+  if (TAPS != 3) begin : gen_taps_check
+    $error("only TAPS = 3 is supported");
+  end
+
   logic clk_root;
   logic div_h;
   logic div_l;

@@ -310,7 +310,7 @@ Registers
      - TAP[p][k]
      - RW
      - nominal
-     - Tap k shadow of lane p, k < ``TAPS``
+     - Tap k shadow of lane p, k from 0 to 2
    * - 0x300 + 4p
      - EST[p]
      - RO
@@ -330,13 +330,13 @@ Registers
      - ACT_TAP[p][k]
      - RO
      - nominal
-     - Active tap k of lane p
+     - Active tap k of lane p, k from 0 to 2
 
-An address not listed is unmapped, including TAP and ACT_TAP slots with
-k of ``TAPS`` or more. Bits outside the listed fields read 0 and ignore
-writes, and a signed field reads back with zeros above it. The nominal reset
-values are 0x0000_0400 for TAP[p][1] and ACT_TAP[p][1], 0 for the other taps,
-and the following for WEIGHT[p] and ACT_WEIGHT[p].
+An address not listed is unmapped, including the TAP and ACT_TAP slots with
+k of 3. Bits outside the listed fields read 0 and ignore writes, and a signed
+field reads back with zeros above it. The nominal reset values are
+0x0000_0400 for TAP[p][1] and ACT_TAP[p][1], 0 for the other taps, and the
+following for WEIGHT[p] and ACT_WEIGHT[p].
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +513,11 @@ A write is refused with SLVERR, and changes nothing, in these cases:
    * - STEP
      - CTRL.CAL_RESET is 1
 
-A SWAP write with both bits set is refused as a whole when either bit is
-refused. CTRL can always be written, so a soft reset can always be cleared.
+Each rule is judged on the state just before the completion edge C. The
+pending and owner rules refuse a SWAP bit only when it is written with 1, and
+a SWAP write with both bits set is refused as a whole when either bit is
+refused. A SWAP write that requests nothing answers OKAY, except during
+DP_RESET. CTRL can always be written, so a soft reset can always be cleared.
 The shadow copies are not in any soft reset and accept writes during both.
 
 Requests that meet
@@ -565,7 +568,9 @@ Requests that meet
    * - Swap strobe, datapath soft reset or invalid sample during a capture
      - The window restarts at address 0.
    * - CTRL.CAL_EN cleared during a capture
-     - The capture is abandoned at the next clk_q edge.
+     - The capture is abandoned at the next clk_q edge, and a window that
+       has filled by that edge is dropped too. WINDOW_FULL falls one clk_h
+       cycle after STATE reads 0.
    * - CTRL.CAL_EN cleared during a read or update
      - The update finishes with its tap writes and request, then the
        estimator goes idle.
@@ -603,8 +608,9 @@ at which the CTRL writes that set and clear a soft reset take effect.
        D+32. The AXI slave stays live, and SWAP writes answer SLVERR.
    * - CTRL.CAL_RESET
      - The data path and ``iq_*`` are unaffected. STEP writes answer SLVERR.
-       STATUS.STATE reads 0, WINDOW_FULL and UPDATES read 0, and EST reads
-       gain 1024 and delay 0.
+       From the first clk_q edge after C, STATUS.STATE, WINDOW_FULL and
+       UPDATES read 0 and EST reads gain 1024 and delay 0. Read data loaded
+       at that edge or earlier can still show the old values.
 
 In scan mode (``scan_mode`` 1) the synchronized and soft resets are held
 inactive, and the functional outputs are not specified.

@@ -40,7 +40,7 @@ the generate loop ``gen_lane[p]``.
    * - Fractional-delay FIR
      - ``hrc_fdfir``
      - 8
-     - ``TAPS`` taps of 12 bits, 16-bit corrected sample
+     - Three taps of 12 bits, 16-bit corrected sample
    * - Rotator
      - ``hrc_rotator``
      - 1
@@ -74,21 +74,21 @@ the generate loop ``gen_lane[p]``.
      - 1
      - Scan clock mux, divider enables, reset synchronizers
 
-``TAPS`` may be 2, 3 or 4, and it is 3 in the present design. The formulas
-below are written for three taps.
+The tap count is the parameter ``TAPS``, which is 3. Every module that has
+the parameter stops elaboration at any other value, so the formulas below are
+written for three taps only.
 
-The block was planned at about 40,000 instances, with ``TAPS`` to be chosen
-from the first full synthesis as the value whose count comes nearest. At three
-taps the first full synthesis gave about 58,000 instances with the kit's
-adder cells and about 102,000 with the flow's area script, on 0.58 to
+The block was planned at about 40,000 instances, with the tap count to be
+chosen from the first full synthesis as the value whose count comes nearest.
+At three taps the first full synthesis gave about 58,000 instances with the
+kit's adder cells and about 102,000 with the flow's area script, on 0.58 to
 0.61 mm2 of cells before scan replacement. The synthesis that is used now (the
 speed script with the adder cells, and the prefix adders kept away from the
 generic ABC pass) gives about 50,000 instances on 0.55 mm2. The rotator's sixteen multipliers
 take about a quarter of the logic, and two or four taps move the count by less
-than 10,000, so no value of ``TAPS`` brings it near 40,000 and the count
-cannot decide it. Three taps are kept because they give the symmetric
-first-order fractional delay below, which two taps cannot. The cell area, not
-the count, sizes the floorplan.
+than 10,000, so no tap count brings it near 40,000 and the count cannot
+decide it. Three taps give the symmetric first-order fractional delay below,
+which two taps cannot. The cell area, not the count, sizes the floorplan.
 
 Requantization
 --------------
@@ -359,7 +359,7 @@ one writer at a time, a request and a clk_s strobe.
      - offset_p, wi_p, wq_p
      - Software, always
    * - Tap
-     - h_p[0] to h_p[TAPS-1]
+     - h_p[0] to h_p[2]
      - The estimator while STATUS.TAP_OWNER is 1, software while it is 0
 
 A write by the writer that does not own the group answers SLVERR and changes
@@ -448,7 +448,8 @@ bits [31:16].
 
 At each clk_h edge k of an open window, each lane registers the pair of
 samples held in s3 after clk_s edges k-2 and k-1, and the SRAM writes it at
-the next clk_h edge. A window therefore starts on a clk_h boundary. A pair is
+the next clk_h edge. A window therefore starts on a clk_h boundary. A
+corrected sample is valid when all its FIR inputs were valid. A pair is
 written only when both samples are valid in all eight lanes, and when the
 software and tap pending flags, the datapath soft reset and the estimator's
 own request were all low at edge k and at the two clk_h edges before it. A
@@ -506,15 +507,122 @@ so one shift less per halving of the signal power keeps the same speed. The
 estimates reset to gain 1024 and delay 0 and are readable in EST[p]. New taps
 follow from each lane's gain and delay by the tap formula.
 
+An update uses STEP as it stood at the end of the first clk_q cycle of SUM
+(the cycle after STATE changes from 2 to 3), so a STEP write that completes
+at the clk_q edge ending that cycle or later takes effect at the next update.
+
 For a lane with gain error g_p and sampling lateness tau_p (in samples), the
 estimates settle to gain_p = K / g_p, with K chosen so that the mean of the
-eight gains stays 1024, and delay_p = 2048 (tau_p - mean of tau). On the
-reference model's workload (gains 0.970 to 1.030, skews up to 0.045 sample)
-the gain error stays within 0.5% and the delay error within 0.011 sample
-after about 8 updates. The third and fifth harmonic content leaves a
-wander of about 2 gain units and 6 delay units rms. In manual mode the
-estimates keep integrating while the taps stay, so they drift with the same
-residual error.
+eight gains stays 1024, and delay_p = 2048 (tau_p - mean of tau).
+
+The reference model's workload is the sum of the tones below. Lane p sees a
+tone of LO harmonic m with an added phase of m 2 pi p / 8 and takes it with
+its own gain, lateness and offset. Gaussian noise of 0.5 ADC LSB rms, which
+repeats every 4096 samples, is added before the sample is rounded and clipped
+to 10 bits. The lane level is about 105 ADC LSB rms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - LO harmonic
+     - Frequency (fs/4096)
+     - Frequency (MHz)
+     - Amplitude (ADC LSB)
+     - Phase (rad)
+   * - 1
+     - 87
+     - 1.630
+     - 62
+     - 0.3
+   * - 1
+     - -151
+     - -2.828
+     - 58
+     - 1.9
+   * - 1
+     - 219
+     - 4.102
+     - 66
+     - 4.1
+   * - 1
+     - -283
+     - -5.301
+     - 60
+     - 2.6
+   * - 1
+     - 397
+     - 7.436
+     - 54
+     - 5.5
+   * - 1
+     - -461
+     - -8.635
+     - 56
+     - 0.8
+   * - 3
+     - 173
+     - 3.241
+     - 24
+     - 1.2
+   * - 5
+     - -331
+     - -6.200
+     - 16
+     - 3.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Lane p
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Offset (LSB)
+     - 12
+     - -7
+     - 3
+     - -15
+     - 9
+     - 0
+     - -4
+     - 17
+   * - Gain g_p
+     - 1.000
+     - 1.025
+     - 0.980
+     - 1.012
+     - 0.970
+     - 1.030
+     - 0.990
+     - 1.005
+   * - Lateness tau_p
+     - 0.000
+     - 0.040
+     - -0.030
+     - 0.020
+     - -0.045
+     - 0.010
+     - 0.035
+     - -0.025
+
+On this workload the gain error stays within 0.5% and the delay error within
+0.011 sample after about 8 updates, and the third and fifth harmonic content
+leaves a wander of about 2 gain units and 6 delay units rms. These figures
+hold for this workload alone, because they depend on the tones, harmonics,
+noise and offsets as well as on the gains and skews. On workloads of eight
+fundamental tones at 105 ADC LSB rms within plus or minus 0.25 cycle per
+sample, with gains of 0.97 to 1.03 and lateness up to 0.045 sample, the
+estimator leaves a gain error of 0.7% to 1.3% and a delay error of 0.005 to
+0.015 sample after 12 updates, while the image rejection improves. In manual
+mode the estimates keep integrating while the taps stay, so they drift with
+the same residual error.
 
 Sequence
 --------
@@ -549,19 +657,24 @@ The estimator is a stage machine on clk_q.
      - 3
      - 128 clk_q cycles, 16 per lane
      - Estimates updated and taps computed lane by lane from lane 0, tap
-       shadows written when TAP_OWNER is 1, UPDATES incremented at the end
+       shadows written when TAP_OWNER is 1, UPDATES incremented at the
+       clk_q edge that ends the stage
    * - REQUEST
      - 3
      - 1 clk_q cycle
      - Tap swap requested, entered only when TAP_OWNER is 1
 
-The request is taken by the register file two clk_h edges after the clk_q edge
-that ends the last tap write, and the next capture begins then. One update
-takes about 5260 clk_s cycles (68.6 us) when no window is discarded. The EST
-registers change lane by lane during UPDATE, so they are read while STATE is
-not 3, or after UPDATES has moved. Clearing CAL_EN abandons a capture at the
-next clk_q edge, while a read or update that is running finishes with its tap
-writes and request before the estimator goes idle.
+The first pair of a window is registered at the second clk_h edge after the
+clk_q edge that enters CAPTURE, unless the capture rules restart the window.
+WINDOW_FULL rises at the clk_h edge at which the SRAMs write the last pair,
+and READ begins at the first clk_q edge after it. The request is taken by the
+register file two clk_h edges after the clk_q edge that ends the last tap
+write, and the next capture begins then. One update takes about 5260 clk_s
+cycles (68.6 us) when no window is discarded. The EST registers change lane
+by lane during UPDATE, so they are read while STATE is not 3, or after
+UPDATES has moved. Clearing CAL_EN abandons a capture at the next clk_q edge,
+while a read or update that is running finishes with its tap writes and
+request before the estimator goes idle.
 
 Clocks and modes
 ================
@@ -748,13 +861,12 @@ in one tile also share its trunk, which leaves more margin there. Had the
 divided clocks left the tree at the root, the derates alone would take 0.28 to
 0.35 ns.
 
-The cross-ratio endpoint report lists each flop, latch and SRAM input that a
-register of another clock among clk_s, clk_h and clk_q reaches, with its setup
-and hold relation and the worst capture-minus-launch clock arrival, and judges
-the difference against 0.6 ns. Clock-gate enables are listed but not judged,
-because they are captured at the gate's own clock pin, ahead of the leaf
-segment, so the difference contains that segment by construction. Their
-timing is the clock-gating check of sign-off.
+The cross-ratio endpoint report lists each flop, latch, SRAM input and
+clock-gate enable that a register of another clock among clk_s, clk_h and
+clk_q reaches, with its setup and hold relation and the worst
+capture-minus-launch clock arrival, and judges every one against 0.6 ns. A
+gate enable is captured at the gate's own clock pin, ahead of the leaf
+segment, and is judged on its full launch-to-capture difference.
 
 Port budgets
 ------------
@@ -858,19 +970,26 @@ at least one clk_q period.
        handshake. The window is discarded, the stage returns to IDLE,
        UPDATES returns to 0, and the gain and delay estimates return to
        1024 and 0.
-     - Shadow and active copies, TAP_OWNER, a pending tap swap, the data
-       path
+     - Shadow and active copies, a pending tap swap, the data path, and
+       TAP_OWNER, which follows CTRL.AUTO while the estimator is held idle
 
 The calibration reset covers capture and estimator together, so neither side
 can be left waiting for the other, and a capture cannot write into a window
 that is being read. The register file, the AXI slave and ``hrc_clocks`` are
 reset by ``rst_n`` alone, so a soft reset can always be cleared again and the
 clock enables keep running. A swap request that was taken before DP_RESET was
-set completes, while a SWAP write during DP_RESET is refused. When CAL_RESET
-interrupts the tap writes of an update, some tap shadows hold new values
-without a request. The next update rewrites all of them, and in manual mode
-software must write all taps before it requests a tap swap. When CAL_RESET
-falls with CAL_EN at 1, a capture begins at the next clk_q edge.
+set completes, while a SWAP write during DP_RESET is refused. The
+estimator's tap request is served during DP_RESET.
+
+CAL_RESET drops the estimator's tap request when the CTRL write that sets it
+completes at R-4 or earlier, R being the clk_h edge that would take the
+request, with edges counted in clk_s cycles as under Swap request and
+staging. The tap shadows then hold new taps without a swap until the next
+update. When CAL_RESET interrupts the tap writes of an update, some tap
+shadows likewise hold new values. The next update rewrites all of them, and
+in manual mode software must write all taps before it requests a tap swap.
+When CAL_RESET falls with CAL_EN at 1, a capture begins at the next clk_q
+edge.
 
 Soft clears and synchronized resets are forced inactive while ``scan_mode`` is
 1. The timing of each reset at the ports is given in the interface document.
@@ -1001,8 +1120,8 @@ mux is locked beside the clk_s pin.
 
 The clock tree is built by the flow's own script, not by the tree builder.
 Beside the mux, one trunk buffer for each tile drives a single wire to that
-tile. Each tile has two region buffers, and each region buffer drives cluster
-buffers that serve at most 16 leaf drivers within 200 um. Every leaf gate is
+tile. Each tile has four region buffers, and each region buffer drives
+cluster buffers that serve at most 16 leaf drivers within 200 um. Every leaf gate is
 cloned until each copy drives at most 8 registers within 40 um, and sits at
 their centre. That keeps the load of a copy near 36 fF, under the 47 fF at
 which sdlclkp_4 reaches the 150 ps clock pin slew that sign-off allows at the
@@ -1054,8 +1173,8 @@ DFT
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by location after global placement and balanced within 10%. The
-floorplan has 7,119 scan flops, so a chain holds about 890, and one load
-takes about 36 us at 25 MHz. In RTL
+chains hold the 7,081 scan flops of the floorplan, seven chains of 885 and
+one of 886, so one load takes about 35 us at 25 MHz. In RTL
 ``scan_in`` is read by nothing and ``scan_out`` is tied to 0. A chain stays
 among the registers of one clock where it can. Where it passes between clk_s,
 clk_h and clk_q registers, a lockup latch (``sky130_fd_sc_hd__dlxtn``) is

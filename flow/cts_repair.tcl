@@ -68,10 +68,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup repair
-# Hold is repaired in a session of its own with only the fast corner loaded
-# (flow/hold_repair.tcl). With both corners loaded, the fast corner takes the
-# slow corner's latency up to each leaf gate's generated clock, and thousands
-# of hold misses appear that a one-corner session does not show.
+# Hold is repaired later, in sessions with one corner loaded each
+# (flow/route_repair.tcl before the detailed route, flow/eco.tcl after it).
+# With both corners loaded, the fast corner takes the slow corner's latency
+# up to each leaf gate's generated clock, and thousands of hold misses appear
+# that a one-corner session does not show.
 repair_timing_helper -setup
 
 detailed_placement

@@ -111,7 +111,6 @@ run_report $title {
         lappend ordered [list [dict get $row skew] $key]
     }
     set pairs [dict create]
-    set gates [dict create]
     foreach item [lsort -real -decreasing -index 0 $ordered] {
         lassign $item skew key
         lassign $key end launch_clock capture_clock
@@ -126,18 +125,14 @@ run_report $title {
         lassign [dict get $timed $key max] setup_relation setup_slack
         lassign [dict get $timed $key min] hold_relation hold_slack
 
-        # A clock gate's enable is captured at the gate's own clock input,
-        # ahead of the leaf segment that the launching register sits behind,
-        # so its difference holds that segment by construction. Those rows
-        # are listed and left to the timer's gating checks.
-        set mark ""
+        # clock gate enables are judged like every other endpoint
+        set kind endpoints
         if {[string match sky130_fd_sc_hd__sdlclkp* [cell_of $end]]} {
-            set mark gate
-            dict lappend gates $pair $skew
-        } else {
-            dict lappend pairs $pair $skew
+            set kind "gate enables"
         }
-        if {$mark eq "" && $skew > $skew_limit} {
+        dict lappend pairs [list $pair $kind] $skew
+        set mark ""
+        if {$skew > $skew_limit} {
             set mark over
             incr misses
         }
@@ -147,11 +142,9 @@ run_report $title {
     }
 
     # pairs
-    dict for {pair skews} $pairs {
-        puts [format "%-14s %6d endpoints, worst skew %.3f ns (limit %s)" $pair [llength $skews] [tcl::mathfunc::max {*}$skews] $skew_limit]
-    }
-    dict for {pair skews} $gates {
-        puts [format "%-14s %6d gate enables, worst difference %.3f ns (not judged)" $pair [llength $skews] [tcl::mathfunc::max {*}$skews]]
+    dict for {group skews} $pairs {
+        lassign $group pair kind
+        puts [format "%-14s %6d %-12s worst skew %.3f ns (limit %s)" $pair [llength $skews] $kind [tcl::mathfunc::max {*}$skews] $skew_limit]
     }
     if {![dict size $rows]} {
         puts "miss: no endpoint between two of $family"

@@ -14,7 +14,7 @@
             "inc": ["tb"], "data": [], "timescale": "1ns/1ps", "seconds": 3,
             "plusargs": ["+test=workload", "+test=rejection", "+test=convergence", "+test=swaps",
                          "+test=axi", "+test=reset", "+test=dp_reset", "+test=cal_reset",
-                         "+test=valid_gaps", "+test=coefficients"]},
+                         "+test=valid_gaps", "+test=coefficients", "+test=step_during_update"]},
   "spec": "doc/specification.rst",
   "model": "model/hrc_model.py",
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],

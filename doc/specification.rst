@@ -1112,6 +1112,11 @@ selected by a ``+test=NAME`` plusarg.
    * - ``test=valid_gaps``
      - ``iq_valid`` low until 21 valid samples, window discarded on an
        invalid sample
+   * - ``test=step_during_update``
+     - STEP written during SUM, and raised and lowered between the
+       rounding and the shift of a lane's gain or delay, every estimate of
+       the update against the STEP that stood when SUM began, the next
+       update with the last STEP written
 
 A separate four-state simulation (Icarus) checks that no control output of the
 top is unknown after reset, and a scan shift simulation flushes all chains.

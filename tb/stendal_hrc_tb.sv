@@ -115,6 +115,7 @@ module stendal_hrc_tb;
   localparam int STIMULUS_IDLE = 0;
   localparam int STIMULUS_TONES = 1;
   localparam int STIMULUS_FULL_SCALE = 2;
+  localparam int STIMULUS_NOISE = 3;
 
   int stimulus_kind = STIMULUS_IDLE;
   int tone_count = 0;
@@ -160,6 +161,8 @@ module stendal_hrc_tb;
       value = adc_code(lane_gain[lane] * sum + lane_offset[lane]);
     end else if (stimulus_kind == STIMULUS_FULL_SCALE) begin
       value = (((n / 3) + lane) % 4 < 2) ? ADC_LIMIT : -ADC_LIMIT - 1;
+    end else if (stimulus_kind == STIMULUS_NOISE) begin
+      value = int'($urandom_range(600)) - 300;
     end
     if (lane == 0 && (n == impulse_sample[0] || n == impulse_sample[1]))
       value = value + impulse_amplitude;
@@ -209,6 +212,7 @@ module stendal_hrc_tb;
   logic [31:0] previous_rdata;
   logic previous_phase_h = 1'b0;
   logic phase_h_running = 1'b0;
+  int first_clk_h_edge = 0;
 
   initial forever begin
     @(negedge clk_s);
@@ -216,6 +220,8 @@ module stendal_hrc_tb;
     // the clk_h gate enables' multicycle in mode func rests on this
     if (rst_n && phase_h_running && phase_h === previous_phase_h)
       fail("phase_h did not alternate on a clk_s cycle out of reset");
+    if (rst_n && !phase_h_running && phase_h === 1'b1)
+      first_clk_h_edge = edge_count + 1;
     phase_h_running = rst_n && (phase_h_running || phase_h === 1'b1);
     previous_phase_h = phase_h;
     if (edge_count < HISTORY)
@@ -274,6 +280,11 @@ module stendal_hrc_tb;
   // AXI master on the clk_s cycles that end on a clk_h edge
   int last_write_edge = 0;
   int last_commit_edge = 0;
+
+  // the first clk_q edge after a reset comes two clk_s edges after the first clk_h edge
+  function automatic logic clk_q_edge(int edge_number);
+    return (edge_number - first_clk_h_edge) % 4 == 2;
+  endfunction
 
   task automatic clk_h_tick();
     do
@@ -665,6 +676,8 @@ module stendal_hrc_tb;
   // bit-true reference of one estimator update
   localparam int WINDOW_SAMPLES = 512;
   localparam int READ_CYCLES = 4144;
+  localparam int SUM_CYCLES = 68;
+  localparam int SLOT_CYCLES = 64;
   localparam int MAX_SPAN = 4096;
   localparam int NEIGHBOUR_WEIGHT = 181;
 
@@ -1166,6 +1179,7 @@ module stendal_hrc_tb;
       "cal_reset": run_cal_reset();
       "valid_gaps": run_valid_gaps();
       "coefficients": run_coefficients();
+      "step_during_update": run_step_during_update();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk_s(40);

@@ -1241,3 +1241,142 @@
     update_from_window(last_commit_edge - 8, STEP_RESET, gains, delays);
     wait_clk_s(100);
   endtask
+
+  // a STATUS read taken at clk_h edge read_edge returns the state after that edge
+  task automatic status_at(input int read_edge, output logic [31:0] status);
+    logic [1:0] response;
+    status = '0;
+    while (edge_count < read_edge - 1)
+      @(negedge clk_s);
+    if (edge_count != read_edge - 1 || phase_h !== 1'b1 || !axi_arready) begin
+      fail($sformatf("STATUS read for edge %0d cannot be offered in time", read_edge));
+      return;
+    end
+    axi_araddr = ADDR_STATUS;
+    axi_arvalid = 1'b1;
+    clk_h_tick();
+    axi_arvalid = 1'b0;
+    wait_response(1'b1, response, status);
+    if (response != RESP_OKAY)
+      fail($sformatf("STATUS read at edge %0d answered %0d", read_edge, response));
+  endtask
+
+  // U, the edge at which UPDATE begins, is found from STATUS read at clk_q edges. Two reads are at
+  // least six clk_s edges apart, so one read cannot tell which of two clk_q edges STATE changed at.
+  // The READ start is bracketed first, and one read where READ must end then places the SUM start.
+  task automatic find_update_start(output int update_start);
+    logic [31:0] status;
+    logic reached;
+    int read_edge;
+    int sum_edge;
+    int limit_edge;
+    update_start = NEVER;
+    wait_state(1, edge_count + 2 * UPDATE_CYCLES, reached);
+    if (!reached) begin
+      fail("estimator never started a capture");
+      return;
+    end
+
+    // READ start
+    limit_edge = edge_count + UPDATE_CYCLES;
+    read_edge = edge_count + 4;
+    while (!clk_q_edge(read_edge))
+      read_edge++;
+    do begin
+      status_at(read_edge, status);
+      read_edge += 8;
+    end while (status[3:2] == 2'd1 && edge_count < limit_edge);
+    if (status[3:2] != 2'd2) begin
+      fail($sformatf("STATUS 0x%08h where the estimator should have begun its read", status));
+      return;
+    end
+
+    // READ lasts 1036 clk_q cycles from read_edge - 12 or read_edge - 8
+    sum_edge = read_edge - 12 + READ_CYCLES;
+    status_at(sum_edge, status);
+    if (status[3:2] != 2'd3) begin
+      sum_edge += 4;
+      status_at(sum_edge + 2, status);
+    end
+    if (status[3:2] != 2'd3) begin
+      fail($sformatf("STATUS 0x%08h 1036 clk_q cycles after the read began", status));
+      return;
+    end
+    update_start = sum_edge + SUM_CYCLES;
+    $display("note: STATE 3 from edge %0d, UPDATE from edge %0d", sum_edge, update_start);
+  endtask
+
+  // a STEP write whose completion edge is at from_start edges from U
+  task automatic step_write_at(input int update_start, input int from_start, input logic [31:0] value,
+                               inout logic [31:0] step);
+    logic [1:0] response;
+    logic [31:0] status;
+    int write_edge;
+    string place;
+    place = (from_start < 0) ? $sformatf("U%0d, during SUM", from_start)
+                             : $sformatf("U+%0d, %0d edges into lane %0d", from_start, from_start % SLOT_CYCLES,
+                                         from_start / SLOT_CYCLES);
+    if (edge_count > update_start + from_start - 4) begin
+      fail($sformatf("STEP write for %s offered too late", place));
+      return;
+    end
+    while (edge_count < update_start + from_start - 4)
+      @(negedge clk_s);
+    write_with_status(ADDR_STEP, value, response, status, write_edge);
+    if (response != RESP_OKAY)
+      fail($sformatf("STEP write 0x%08h at %s answered %0d", value, place, response));
+    else
+      step = value;
+    if (last_commit_edge != update_start + from_start)
+      fail($sformatf("STEP write for %s completed at U+%0d", place, last_commit_edge - update_start));
+    if (status[3:2] != 2'd3)
+      fail($sformatf("STATUS 0x%08h beside the STEP write for %s", status, place));
+    $display("note: STEP 0x%04h from %s", value[15:0], place);
+  endtask
+
+  // a write 8 or 10 edges into a lane's slot falls between the rounding and the shift of its gain,
+  // and one 24 or 26 edges in between those of its delay
+  task automatic run_step_during_update();
+    int gains [LANES];
+    int delays [LANES];
+    int update_start;
+    int window_start;
+    logic [31:0] step;
+    logic [31:0] step_at_sum;
+    watchdog_cycles = 19000;
+    bring_up();
+    stimulus_kind = STIMULUS_NOISE;
+    step = STEP_RESET;
+    nominal_estimates(gains, delays);
+    write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
+    window_start = last_commit_edge - 8;
+
+    // shifts lowered at the gain steps and raised at the delay steps
+    find_update_start(update_start);
+    if (update_start == NEVER)
+      return;
+    step_at_sum = step;
+    step_write_at(update_start, 8, 32'h0000_0a0d, step);
+    step_write_at(update_start, SLOT_CYCLES + 26, 32'h0000_0c0f, step);
+    step_write_at(update_start, 3 * SLOT_CYCLES + 10, 32'h0000_0a0d, step);
+    step_write_at(update_start, 5 * SLOT_CYCLES + 24, 32'h0000_0c0f, step);
+    step_write_at(update_start, 6 * SLOT_CYCLES + 8, 32'h0000_0a0d, step);
+    update_from_window(window_start, step_at_sum, gains, delays);
+    window_start = update_start + LANES * SLOT_CYCLES - 16;
+
+    // a write during SUM, then shifts raised at the gain steps and lowered at the delay steps
+    find_update_start(update_start);
+    if (update_start == NEVER)
+      return;
+    step_at_sum = step;
+    step_write_at(update_start, -32, 32'h0000_0c0f, step);
+    step_write_at(update_start, 24, 32'h0000_0a0d, step);
+    step_write_at(update_start, 2 * SLOT_CYCLES + 10, 32'h0000_0c0f, step);
+    step_write_at(update_start, 3 * SLOT_CYCLES + 26, 32'h0000_0a0d, step);
+    step_write_at(update_start, 5 * SLOT_CYCLES + 8, 32'h0000_0c0f, step);
+    update_from_window(window_start, step_at_sum, gains, delays);
+    window_start = update_start + LANES * SLOT_CYCLES - 16;
+
+    // the last STEP written serves the next update
+    update_from_window(window_start, step, gains, delays);
+  endtask

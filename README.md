@@ -192,7 +192,7 @@ Tools the project needs, all used where they are installed:
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench (ten runs) |
+| `tb/` | self-checking testbench (eleven runs) |
 | `sim/` | behavioural model of the SRAM macro for simulation |
 | `model/` | bit-true reference model, its tests and the vector generator |
 | `tests/` | generated vectors, the four-state reset check, the floorplan check, the view check |

@@ -574,6 +574,10 @@ Requests that meet
    * - CTRL.CAL_EN cleared during a read or update
      - The update finishes with its tap writes and request, then the
        estimator goes idle.
+   * - STEP written while STATE reads 3
+     - The running update keeps the STEP that stood at the end of the first
+       clk_q cycle of SUM for every lane, and the new value is used from the
+       next update.
 
 Reset at the ports
 ==================

@@ -711,9 +711,191 @@ proc route {arguments} {
 }
 route $arguments
 
+# violations left by a route
+# Returns one {nets box} pair for each violation in the router's report,
+# the nets being those named as sources and those of the pins and cells
+# named. A line that is not read stops the step.
+proc route_violations {report} {
+  global block
+  set violations {}
+  set file [open $report]
+  set lines [split [string trimright [read $file]] "\n"]
+  close $file
+  set count 0
+  foreach line $lines {
+    set line [string trim $line]
+    if { $line eq "" } {
+      continue
+    }
+    if { [regexp {^violation type: } $line] } {
+      set nets {}
+      incr count
+    } elseif { [regexp {^srcs: ?(.*)$} $line whole sources] } {
+      # names keep their escapes, so the sources are split by spaces alone
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { ![regexp {^(net|iterm|bterm|inst|obstruction):(.*)$} $source whole kind name] } {
+          puts "eco: FAIL unread source '$source' in $report"
+          exit 1
+        }
+        set found {}
+        switch $kind {
+          net { set found [list [$block findNet $name]] }
+          bterm {
+            set bterm [$block findBTerm $name]
+            set found [list [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]]
+          }
+          iterm {
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+            if { $iterm eq "NULL" } {
+              puts "eco: FAIL no pin $name of $report in the database"
+              exit 1
+            }
+            set found [list [$iterm getNet]]
+          }
+          inst {
+            set inst [$block findInst $name]
+            if { $inst eq "NULL" } {
+              puts "eco: FAIL no cell $name of $report in the database"
+              exit 1
+            }
+            set found [lmap iterm [$inst getITerms] { $iterm getNet }]
+          }
+        }
+        if { $kind in {net bterm} && [lindex $found 0] eq "NULL" } {
+          puts "eco: FAIL no net of $source of $report in the database"
+          exit 1
+        }
+        foreach net $found {
+          if { $net ne "NULL" && ![$net isSpecial] } {
+            lappend nets $net
+          }
+        }
+      }
+    } elseif { [regexp {^bbox = \( *([-0-9.e]+), *([-0-9.e]+) *\) - \( *([-0-9.e]+), *([-0-9.e]+) *\) on Layer (\S+)$} \
+                 $line whole x0 y0 x1 y1 layer] } {
+      if { $count != [llength $violations] + 1 } {
+        puts "eco: FAIL a box without its violation in $report"
+        exit 1
+      }
+      lappend violations [list [lsort -unique $nets] [list $x0 $y0 $x1 $y1]]
+    } else {
+      puts "eco: FAIL unread line '$line' in $report"
+      exit 1
+    }
+  }
+  if { $count != [llength $violations] } {
+    puts "eco: FAIL $count violations and [llength $violations] boxes in $report"
+    exit 1
+  }
+  return $violations
+}
+
+# A route that starts from routed wires can keep one short for dozens of
+# iterations (run r26: one met1 short from the 12th to the 60th iteration
+# after an antenna round, over ten minutes each). Such a route stops after
+# a few iterations, and the nets left at a violation are then routed again
+# alone, with every net that has a pin within 3 um of it, while the other
+# nets keep their wires and lose their guides for that route. This is
+# repeated up to three times.
+proc clear_violations {arguments} {
+  global block
+  set report [lindex $arguments [expr {[lsearch $arguments -output_drc] + 1}]]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {3 * $dbu}]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set violations [route_violations $report]
+    if { ![llength $violations] } {
+      return
+    }
+    # the boxes widened by the reach, hashed into 20 um buckets
+    set selected [dict create]
+    set bucket [expr {20 * $dbu}]
+    set areas [dict create]
+    foreach violation $violations {
+      lassign $violation nets box
+      foreach net $nets {
+        dict set selected [$net getName] 1
+      }
+      lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+      set area [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+      for {set bx [expr {[lindex $area 0] / $bucket}]} {$bx <= [lindex $area 2] / $bucket} {incr bx} {
+        for {set by [expr {[lindex $area 1] / $bucket}]} {$by <= [lindex $area 3] / $bucket} {incr by} {
+          dict lappend areas $bx,$by $area
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set cell [$inst getBBox]
+      set hit 0
+      for {set bx [expr {[$cell xMin] / $bucket}]} {!$hit && $bx <= [$cell xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$cell yMin] / $bucket}]} {!$hit && $by <= [$cell yMax] / $bucket} {incr by} {
+          if { ![dict exists $areas $bx,$by] } {
+            continue
+          }
+          foreach area [dict get $areas $bx,$by] {
+            lassign $area x0 y0 x1 y1
+            if { [$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1 } {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if { $hit } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && ![$net isSpecial] } {
+            dict set selected [$net getName] 1
+          }
+        }
+      }
+    }
+    set stashed [dict create]
+    foreach net [$block getNets] {
+      if { [$net isSpecial] } {
+        continue
+      }
+      if { [dict exists $selected [$net getName]] } {
+        if { [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+        restore_guides $net
+      } elseif { [$net getWire] ne "NULL" && [llength [$net getGuides]] } {
+        dict set stashed [$net getName] [lmap guide [$net getGuides] {
+          list [$guide getLayer] [$guide getViaLayer] [$guide getBox]
+        }]
+        $net clearGuides
+      }
+    }
+    puts "eco: [llength $violations] violations left, [dict size $selected] nets at them are routed again alone (attempt $attempt)"
+    route $arguments
+    dict for {name guides} $stashed {
+      set net [$block findNet $name]
+      foreach guide $guides {
+        lassign $guide layer via_layer box
+        odb::dbGuide_create $net $layer $via_layer $box 0
+      }
+    }
+  }
+  set left [llength [route_violations $report]]
+  if { $left } {
+    puts "eco: $left violations left after three attempts"
+  }
+}
+if { !$draft } {
+  clear_violations $arguments
+}
+
 # antennas
 # Up to five repair rounds, like the flow's after its first detailed route.
+# Their routes start from the routed wires and stop after 16 iterations.
 source $::env(FLOW_DIR)/sram_antennas.tcl
+set antenna_arguments [lreplace $arguments 3 3 16]
 for {set round 1} {!$draft && $round <= 5 && [check_antennas]} {incr round} {
   # The antenna repair routes the nets of its diodes again in the global
   # router, which marks guides in crowded cells as congested, and the
@@ -732,7 +914,8 @@ for {set round 1} {!$draft && $round <= 5 && [check_antennas]} {incr round} {
     }
   }
   puts "eco: $reopened kept nets lost their wires to the antenna repair and are routed again"
-  route $arguments
+  route $antenna_arguments
+  clear_violations $antenna_arguments
 }
 if { $draft } {
   puts "eco: draft route of $iterations iterations, antennas left to the next route"

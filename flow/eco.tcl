@@ -286,6 +286,65 @@ proc route_middle {net from to} {
   return ""
 }
 
+# A wire that ends on a pin at a worker boundary, with all of the pin's
+# access points across that boundary, stops the detailed router with
+# DRT-1231 (see the repair steps below).
+proc boundary_end {net worker decoder} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [$inst getLocation] ix iy
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [lmap point [$iterm getPrefAccessPoints] { lassign [$point getPoint] ax ay; list [expr {$ix + $ax}] [expr {$iy + $ay}] }]]
+  }
+  if { ![llength $pins] } {
+    return 0
+  }
+  set hit 0
+  $decoder begin [$net getWire]
+  while { !$hit } {
+    set opcode [$decoder next]
+    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $opcode != $odb::dbWireDecoder_PATH && $opcode != $odb::dbWireDecoder_POINT
+         && $opcode != $odb::dbWireDecoder_POINT_EXT } {
+      continue
+    }
+    lassign [$decoder getPoint] px py
+    set on_x [expr {$px % $worker == 0}]
+    set on_y [expr {$py % $worker == 0}]
+    if { !$on_x && !$on_y } {
+      continue
+    }
+    foreach pin $pins {
+      lassign $pin x0 y0 x1 y1 points
+      if { $px < $x0 || $px > $x1 || $py < $y0 || $py > $y1 } {
+        continue
+      }
+      set sides [dict create left 0 right 0 below 0 above 0]
+      foreach point $points {
+        lassign $point ax ay
+        if { $ax <= $px } { dict incr sides left }
+        if { $ax >= $px } { dict incr sides right }
+        if { $ay <= $py } { dict incr sides below }
+        if { $ay >= $py } { dict incr sides above }
+      }
+      if { ![llength $points]
+           || ($on_x && ([dict get $sides left] == 0 || [dict get $sides right] == 0))
+           || ($on_y && ([dict get $sides below] == 0 || [dict get $sides above] == 0)) } {
+        set hit 1
+        break
+      }
+    }
+  }
+  return $hit
+}
+
 if { $task eq "balance" } {
   set balance_half $margin
   source $::env(FLOW_DIR)/clock_balance.tcl
@@ -556,59 +615,7 @@ if { $task eq "balance" } {
     if { [$net isSpecial] || [$net getWire] eq "NULL" } {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] getType] ne "CORE" } {
-        continue
-      }
-      set box [$iterm getBBox]
-      lassign [$inst getLocation] ix iy
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [lmap point [$iterm getPrefAccessPoints] { lassign [$point getPoint] ax ay; list [expr {$ix + $ax}] [expr {$iy + $ay}] }]]
-    }
-    if { ![llength $pins] } {
-      continue
-    }
-    set hit 0
-    $decoder begin [$net getWire]
-    while { !$hit } {
-      set opcode [$decoder next]
-      if { $opcode == $odb::dbWireDecoder_END_DECODE } {
-        break
-      }
-      if { $opcode != $odb::dbWireDecoder_PATH && $opcode != $odb::dbWireDecoder_POINT
-           && $opcode != $odb::dbWireDecoder_POINT_EXT } {
-        continue
-      }
-      lassign [$decoder getPoint] px py
-      set on_x [expr {$px % $worker == 0}]
-      set on_y [expr {$py % $worker == 0}]
-      if { !$on_x && !$on_y } {
-        continue
-      }
-      foreach pin $pins {
-        lassign $pin x0 y0 x1 y1 points
-        if { $px < $x0 || $px > $x1 || $py < $y0 || $py > $y1 } {
-          continue
-        }
-        set sides [dict create left 0 right 0 below 0 above 0]
-        foreach point $points {
-          lassign $point ax ay
-          if { $ax <= $px } { dict incr sides left }
-          if { $ax >= $px } { dict incr sides right }
-          if { $ay <= $py } { dict incr sides below }
-          if { $ay >= $py } { dict incr sides above }
-        }
-        if { ![llength $points]
-             || ($on_x && ([dict get $sides left] == 0 || [dict get $sides right] == 0))
-             || ($on_y && ([dict get $sides below] == 0 || [dict get $sides above] == 0)) } {
-          set hit 1
-          break
-        }
-      }
-    }
-    if { $hit } {
+    if { [boundary_end $net $worker $decoder] } {
       odb::dbWire_destroy [$net getWire]
       incr split
       incr ripped
@@ -796,9 +803,10 @@ proc route_violations {report} {
 # iterations (run r26: one met1 short from the 12th to the 60th iteration
 # after an antenna round, over ten minutes each). Such a route stops after
 # a few iterations, and the nets left at a violation are then routed again
-# alone, with every net that has a pin within 3 um of it, while the other
-# nets keep their wires and lose their guides for that route. This is
-# repeated up to three times.
+# alone, with every net that has a pin within 3 um of it and every net
+# whose wire ends on a pin at a worker boundary, while the other nets keep
+# their wires and lose their guides for that route. This is repeated up to
+# three times.
 proc clear_violations {arguments} {
   global block
   set report [lindex $arguments [expr {[lsearch $arguments -output_drc] + 1}]]
@@ -855,10 +863,18 @@ proc clear_violations {arguments} {
         }
       }
     }
+    set grid_x [[$block getGCellGrid] getGridX]
+    set worker [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+    set decoder [odb::dbWireDecoder]
     set stashed [dict create]
+    set split 0
     foreach net [$block getNets] {
       if { [$net isSpecial] } {
         continue
+      }
+      if { ![dict exists $selected [$net getName]] && [$net getWire] ne "NULL" && [boundary_end $net $worker $decoder] } {
+        dict set selected [$net getName] 1
+        incr split
       }
       if { [dict exists $selected [$net getName]] } {
         if { [$net getWire] ne "NULL" } {
@@ -872,7 +888,7 @@ proc clear_violations {arguments} {
         $net clearGuides
       }
     }
-    puts "eco: [llength $violations] violations left, [dict size $selected] nets at them are routed again alone (attempt $attempt)"
+    puts "eco: [llength $violations] violations left, [dict size $selected] nets at them or ending on a pin at a worker boundary ($split) are routed again alone (attempt $attempt)"
     route $arguments
     dict for {name guides} $stashed {
       set net [$block findNet $name]

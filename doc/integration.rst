@@ -318,28 +318,32 @@ test enables.
      - Length
      - Registers by clock
      - Lockup latch
-   * - 0 to 2
-     - 885
+   * - 0 and 1
+     - 886
+     - clk_s
+     - None
+   * - 2
+     - 887
      - clk_s
      - None
    * - 3
-     - 885
-     - 198 clk_s, then 687 clk_h
+     - 886
+     - 194 clk_s, then 692 clk_h
      - ``scan_lockup_3_0``, clk_s to clk_h
    * - 4
-     - 885
-     - 870 clk_h, then 15 clk_q
+     - 886
+     - 865 clk_h, then 21 clk_q
      - ``scan_lockup_4_1``, clk_h to clk_q
-   * - 5 and 6
-     - 885
+   * - 5 and 7
+     - 887
      - clk_q
      - None
-   * - 7
+   * - 6
      - 886
      - clk_q
      - None
 
-The chains hold 7,081 flops. The lengths are those of the stitch report and
+The chains hold 7,091 flops. The lengths are those of the stitch report and
 of the scan flush of run r24 through the final netlist, which passed on all
 eight chains with ``rst_n`` held high. The lockup latches
 (``sky130_fd_sc_hd__dlxtn``) are open while the launching clock is low,

@@ -866,7 +866,11 @@ clock-gate enable that a register of another clock among clk_s, clk_h and
 clk_q reaches, with its setup and hold relation and the worst
 capture-minus-launch clock arrival, and judges every one against 0.6 ns. A
 gate enable is captured at the gate's own clock pin, ahead of the leaf
-segment, and is judged on its full launch-to-capture difference.
+segment, and is judged on its full launch-to-capture difference. The gate
+enables miss the limit at ss (886 over, worst 0.901 ns in run r27 after its
+first leaf balance), because the launching control registers sit on
+ordinary leaves, so the difference holds the gate and the leaf wire. The
+miss stands open until the tree gives those registers an earlier clock.
 
 Port budgets
 ------------
@@ -1008,7 +1012,7 @@ The requirements ask for a starting utilization of 46%, defined as
 standard-cell area at the floorplan (scan cells and taps included) over the
 L-shaped core area less the SRAM footprints. One SRAM is 479.78 x 397.5 um,
 or 0.1907 mm2, and eight take 1.526 mm2. The floorplan of the full design
-holds 0.600 mm2 of cells after the 7,081 scan flops have replaced the plain
+holds 0.600 mm2 of cells after the 7,091 scan flops have replaced the plain
 flops. Taps take 0.46 um in every 28 um of row, or 1.6% of the free area. The
 L is 8/9 of its bounding box, and the core sits 10.12 um inside the outline
 on the sides and 10.88 um at the top and bottom (22 sites and 4 rows). The
@@ -1173,8 +1177,8 @@ DFT
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by location after global placement and balanced within 10%. The
-chains hold the 7,081 scan flops of the floorplan, seven chains of 885 and
-one of 886, so one load takes about 35 us at 25 MHz. In RTL
+chains hold the 7,091 scan flops of the floorplan, five chains of 886 and
+three of 887, so one load takes about 35 us at 25 MHz. In RTL
 ``scan_in`` is read by nothing and ``scan_out`` is tied to 0. A chain stays
 among the registers of one clock where it can. Where it passes between clk_s,
 clk_h and clk_q registers, a lockup latch (``sky130_fd_sc_hd__dlxtn``) is

@@ -23,15 +23,19 @@ The last passing sign-off is run r23's (SIGNOFF PASS, 28 checks passed,
 among them the rule deck, LVS, routing, antennas, slew and capacitance,
 gate-level simulation, equivalence, clocks, power, IR and slack). Run r24
 added the post-route clock leaf balance, after which the skew within each
-clock and every cross-ratio endpoint pass at ss and ff (worst cross-ratio
-difference 0.552 ns against 0.6), and setup (+0.303 ns at ss) and hold
-(+0.052 ns at ff) are met in both modes. Its sign-off fails on one SRAM
-output pin over its capacitance limit (31.98 fF against 27.56), and with
-that pin listed as pending it ends SIGNOFF OPEN (28 checks passed), so the
-block is not signed off. The clock report still misses the tree's segment
-budget, and the outline is sized for 38% utilization against 46%. Each
-miss stands in `signoff/pending`. The record is
+clock passes at ss and ff, and setup (+0.303 ns at ss) and hold (+0.052 ns
+at ff) are met in both modes. Its sign-off fails on one SRAM output pin
+over its capacitance limit (31.98 fF against 27.56) and ends SIGNOFF OPEN
+with that pin listed as pending. The record is
 runs/r24-clock-leaf-balance.rst.
+
+The RTL has changed since run r24: an update holds both step shifts as STEP
+stood when SUM began, and any tap count other than three stops elaboration.
+The cross-ratio report now judges clock-gate enables as well, and they miss
+the limit at ss. Run r27 lays out the present RTL from an empty build folder
+and has not yet reached sign-off (see Status), so the block is not signed
+off, and rows below that name run r24 describe the layout of the previous
+RTL. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +51,7 @@ on their typical-only Liberty and are estimates.
 | Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r24 |
 | Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.318, 3.288, 3.296 ns at ss on the sign-off parasitics; the tree to the gates takes 2.42 to 2.44 ns against its 1.9 ns budget | r24, clock report |
 | Skew within a domain | at most 0.6 ns | 0.411, 0.371, 0.382 ns at ss (r23: 0.657, 0.637, 0.686 ns); at ff 0.192, 0.177, 0.136 ns, sign-off parasitics | r24, clock report |
-| Skew on cross-ratio paths | at most 0.6 ns | every endpoint within, worst 0.552 ns at ss (clk_s to clk_h) and 0.189 ns at ff, sign-off parasitics (r23: 144 endpoints over at ss, worst 0.754 ns) | r24, cross-ratio report |
+| Skew on cross-ratio paths | at most 0.6 ns | not met at ss: 886 clock-gate enables over, worst 0.901 ns (clk_q to clk_s); every other endpoint within, worst 0.525 ns; at ff every endpoint within, gate enables 0.295 ns; after the first clock leaf balance, on the draft route's extracted parasitics (run r24's 0.552 ns left the gate enables out) | r27, cross-ratio report |
 | Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r24 (`make floorplan-check`), r11 |
 | Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
 | Static IR drop per rail | at most 2% | 0.24% on VDD and VSS, an estimate (SRAM power from its Liberty), at 99.2 mW | r18 |
@@ -96,26 +100,26 @@ leaf balance; a complete `make signoff-steps` from an empty build folder
 (r21), r22 from its clock tree on, and r23 and r24 from the post-route ECO
 on. Run r23's sign-off passed (SIGNOFF PASS). Run r24 meets setup and hold
 in both modes at every corner, insertion delay, the skew within each clock
-and every cross-ratio endpoint at ss and ff, the antenna rule, the rule
-deck, LVS and the routing check.
+and the cross-ratio endpoints other than clock-gate enables, which its
+report did not judge, at ss and ff, the antenna rule, the rule deck, LVS and
+the routing check.
 
-Open, each with its figure in `signoff/pending` (run r24): one SRAM output
-pin over its capacitance limit in sign-off, the clock report's segment
-budget (2.42 to 2.44 ns against 1.9 ns to the gates, before the split was
-re-derived as 0.58, 2.44 and 0.48 ns from the built tree), starting
-utilization (37.8% against 46%) and the outline goal of the limits (die
-area 3,670,401 um2 against at most 3,340,000 um2, the same cause).
+Open, each with its figure in `signoff/pending`: the cross-ratio report's
+clock-gate enables at ss (run r27), one SRAM output pin over its capacitance
+limit in sign-off, the clock report's segment budget, starting utilization
+(37.8% against 46%) and the outline goal of the limits (die area 3,670,401
+um2 against at most 3,340,000 um2, the same cause), the last four from run
+r24.
 
-The block is not signed off while any row of `signoff/pending` stands.
-Run r26 (runs/r26-clean-signoff-run.rst) is the first `make signoff` from an
-empty build folder at one commit (a52a7b9) with the present flow. It
-repeated run r25's stages exactly, and its last clock leaf balance routed
-clean after 35 iterations, but the route after the first antenna round
-routes the whole block again and kept one met1 short for 48 iterations.
-It was stopped there after 5 h 11 min, because the remaining antenna
-rounds, repair steps and sign-off steps could not end within the session,
-so it gives no sign-off figure, and the figures above are still run
-r24's. The time of the antenna rounds' routes is the next work.
+The block is not signed off while any row of `signoff/pending` stands. Run
+r27 (runs/r27-present-rtl-layout.rst) is `make route` and then `make
+signoff-steps` from an empty build folder on the present RTL and flow. Its
+stages through the route stage took 1 h 44 min, and its ECO's second clock
+leaf balance routes more slowly than run r26's did (392 violations after
+twelve iterations, some iterations taking 8 to 10 minutes), so it had not
+reached the antenna rounds, the repair steps or sign-off when this was
+written. The antenna rounds' routes now stop after 16 iterations, and the
+nets left at a violation are routed again alone.
 
 ## Release
 
@@ -131,7 +135,8 @@ The test command is
 
 It runs the model's tests, `signoff run --only
 lock,design,bench,mutants,coverage`, the four-state reset check in Icarus,
-the flow through global placement with the constraint and floorplan checks,
+the tap count check (elaboration in Icarus must refuse TAPS of 2 and 4 and
+accept 3), the flow through global placement with the constraint and floorplan checks,
 `signoff run --early` on the legalized placement, and a scan flush through
 the eight chains of that placement in Icarus. It takes about 9 minutes on 3
 cores.
@@ -195,7 +200,7 @@ Tools the project needs, all used where they are installed:
 | `tb/` | self-checking testbench (eleven runs) |
 | `sim/` | behavioural model of the SRAM macro for simulation |
 | `model/` | bit-true reference model, its tests and the vector generator |
-| `tests/` | generated vectors, the four-state reset check, the floorplan check, the view check |
+| `tests/` | generated vectors, the four-state reset check, the tap count check, the floorplan check, the view check |
 | `constraints/` | SDC for modes func and shift |
 | `flow/` | ORFS configuration and Tcl hooks, pin order |
 | `signoff/` | sign-off configuration, limits, own timing reports |

@@ -69,7 +69,10 @@ Route repair and routes
 
 The placement is new, because the leaf buffers of the fanout trees and the
 changed estimator move every cell. Synthesis gave 54,325 cells against
-53,210. Timing on the global route's parasitics started worse than in run
+53,210 in run r26. The previous RTL (commit 43a3774) synthesized on the same
+machine gives 53,218, so the ten flops of the held shifts changed ABC's
+mapping across the whole netlist (every cell type's count moved), not only
+the estimator. Timing on the global route's parasitics started worse than in run
 r26 and ended just short of the margin:
 
 ::
@@ -89,8 +92,12 @@ the logic between the SRAMs, spread over many nets, with no net or cell
 type standing out. The first clock leaf balance moved the sinks from 2.780
 to 3.248 ns to 2.802 to 3.237 ns at ss (96 leaf drivers swapped, 3
 removed), and its draft route ended with 1,822 violations. Setup on that
-draft's extracted parasitics read -0.487 ns at ss (run r26: +0.283 ns),
-which the ECO's setup step after the balances is there to repair.
+draft's extracted parasitics read -0.487 ns at ss (run r26: +0.283 ns) on
+four endpoints, all in lane 6's FIR. The worst path runs from
+``gen_lane[6].u_fdfir.history[13]`` through five full adders and then
+through five buf_12 wire repeaters (1.6 ns) to ``partial_q[46]``, so a cell
+of that FIR was placed far from its neighbours. The ECO's setup step after
+the balances is there to repair it.
 
 The second balance found the sinks at 2.827 to 3.243 ns. Its route to the
 end read 75,609 violations in its first iteration and 392 after its
@@ -133,8 +140,9 @@ with the extraction of its draft route:
 At ss 886 gate enables are over the limit, on the tap, weight and offset
 gates of the banks, the estimator lanes' stream, skew, gain and word gates,
 the half-band's line gates and the estimator's update gates. They are
-launched by a few control registers (CTRL, TAP_OWNER, the estimator's stage
-and read strobes, the AXI write strobe) that sit on ordinary leaves, while
+launched by 19 control registers (CTRL bits 0 and 1 with 282 of the rows,
+TAP_OWNER with 206, the estimator's stage, read and load strobes, the AXI
+write strobe and the clk_q reset synchronizer) that sit on ordinary leaves, while
 the gate captures at its own clock pin, ahead of the gate cell and the leaf
 wire. The difference therefore holds that leaf segment. A tree that gives
 those launching registers an earlier clock is not built yet. The miss

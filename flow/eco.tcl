@@ -26,7 +26,14 @@ if { $task ni {repair balance} } {
 }
 # A draft route stops after a few iterations and repairs no antennas. It
 # serves only the extraction of the next balance, which removes every wire.
-set draft [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""}]
+# A route given as capN stops after N iterations and goes on to the
+# leftover violations and the antenna rounds.
+set route_limit [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : ""}]
+if { $route_limit ne "" && ![regexp {^(cap)?[1-9][0-9]*$} $route_limit] } {
+  puts "eco: FAIL ECO_ROUTE_ITERATIONS is a count or capN, not $route_limit"
+  exit 1
+}
+set draft [regexp {^[0-9]+$} $route_limit]
 if { $draft && $task ne "balance" } {
   puts "eco: FAIL only a balance may end in a draft route"
   exit 1
@@ -681,7 +688,7 @@ proc restore_guides {net} {
 }
 puts "eco: [dict size $kept_guides] nets keep their wires and are left to the router as they are"
 
-set iterations [expr {$draft ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+set iterations [expr {$route_limit eq "" ? 64 : [string trimleft $route_limit cap]}]
 set arguments [list -output_drc [file rootname $::env(ECO_ODB)].eco_drc.rpt -droute_end_iter $iterations -verbose 1]
 # A kept wire can still end on a pin that has lost its access points, and
 # the router then stops with DRT-1231 on that pin. Its net is routed again

@@ -201,10 +201,10 @@ route: route-repair
 # the wires are in place after a few iterations (run r22's detailed route:
 # 69,022 violations in the first iteration, 1,137 after the seventh, 24 of
 # its 48 minutes in the iterations after that). A fifth field capN stops
-# the route after N iterations and then routes the nets at the leftover
-# violations alone before the antenna rounds: run r27's second balance
-# routed 392 violations after 12 iterations and 224 after 16, at 8 to 10
-# minutes an iteration. A failed step puts the stage's base database
+# the route after N iterations without making it a draft. The second
+# balance routes to the end: run r27's, capped at 12 iterations, left 290
+# violations, and routing their 520 nets alone left about 500. A failed
+# step puts the stage's base database
 # back. The setup step at ss also repairs slew and
 # capacitance; hold is repaired at ff. flow/eco.tcl keeps the wires of every
 # net away from the changes and routes only the changed nets and those
@@ -217,7 +217,7 @@ route: route-repair
 # again too (flow/eco.tcl).
 ECO_STAMP = $(RESULTS)/5_4_eco.done
 ECO_BASE = $(RESULTS)/5_route.pre_eco.odb
-ECO_STEPS = ss:flow/flow.sdc:0.18:balance:7 ss:flow/flow.sdc:0.18:balance:cap12 ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
+ECO_STEPS = ss:flow/flow.sdc:0.18:balance:7 ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
 ECO_STEP_LIST = $(INPUTS)/eco_steps
 ECO_LOG = $(BUILD)/logs/sky130hd/stendal_hrc/base/5_4_eco.log
 # the flow's list of cells that repair must not use, the platform's with ours

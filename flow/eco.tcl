@@ -813,7 +813,8 @@ proc route_violations {report} {
 # alone, with every net that has a pin within 3 um of it and every net
 # whose wire ends on a pin at a worker boundary, while the other nets keep
 # their wires and lose their guides for that route. This is repeated up to
-# three times.
+# three times, and only while at most 50 violations are left: in run r27,
+# 290 violations whose 520 nets were routed alone became about 500.
 proc clear_violations {arguments} {
   global block
   set report [lindex $arguments [expr {[lsearch $arguments -output_drc] + 1}]]
@@ -822,6 +823,10 @@ proc clear_violations {arguments} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set violations [route_violations $report]
     if { ![llength $violations] } {
+      return
+    }
+    if { [llength $violations] > 50 } {
+      puts "eco: [llength $violations] violations left, too many to route their nets alone"
       return
     }
     # the boxes widened by the reach, hashed into 20 um buckets

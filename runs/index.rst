@@ -282,13 +282,13 @@ something are listed below the table.
      - 53,210 synthesized
 
    * - r27
-     - ``make route``, then ``make signoff-steps`` from an empty build folder, present RTL (be18a97, then bb6bd1f, 12 threads)
-     - ECO, second clock leaf balance's route (see the record)
+     - ``make route``, then ``make signoff-steps`` from an empty build folder, present RTL (be18a97, then bb6bd1f and 546eb03, 12 threads)
+     - stopped in the ECO's second clock leaf balance (see the record)
      - -0.487 after the first clock leaf balance, ECO extraction
      - not read
      - +0.088 at ff after the route repair, global-route parasitics
      - none
-     - 1,822 after the first balance's draft route; 392 after twelve iterations of the second balance's route
+     - 1,822 after the first balance's draft route; 224 after 16 iterations of the second balance's route; 290 after 12, then about 500 after its nets were routed alone
      - not read
      - 54,325 synthesized
 
@@ -316,4 +316,4 @@ Records
 - `r24-clock-leaf-balance.rst <r24-clock-leaf-balance.rst>`_: why the clock leaves are balanced on the routed database, the balance run twice with every net routed again, the ECO route stopped on congested guides, and the skew and cross-ratio reports passing with one SRAM pin over its capacitance limit
 - `r25-sram-pin-buffers-and-draft-routes.rst <r25-sram-pin-buffers-and-draft-routes.rst>`_: the SRAM pin buffers placed at the floorplan, buf_2 port buffers, draft routes where the next balance removes the wires, three stops on the way and the stage times
 - `r26-clean-signoff-run.rst <r26-clean-signoff-run.rst>`_: the first ``make signoff`` from an empty build folder at one commit, its stage times, the cause of repair_design's time after global placement, and the leaf buffers that remove it
-- `r27-present-rtl-layout.rst <r27-present-rtl-layout.rst>`_: the present RTL from an empty build folder, stage times with the leaf buffers, slower routes, the cross-ratio report with gate enables judged, and the leftover-violation routes
+- `r27-present-rtl-layout.rst <r27-present-rtl-layout.rst>`_: the present RTL from an empty build folder, stage times with the leaf buffers, slower routes, the cross-ratio report with gate enables judged, and why the nets at 290 leftover violations cannot be routed alone

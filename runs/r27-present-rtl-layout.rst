@@ -11,7 +11,11 @@ with the same settings. Every stage up to the ECO was up to date by content,
 because commits between the two touched only documents, comments, tests,
 the cross-ratio report and the ECO script. The clone moved to commit bb6bd1f while the ECO's first step ran, so
 the later steps read that commit's ECO script. The first step's draft route
-takes no path that bb6bd1f changed.
+takes no path that bb6bd1f changed. The second step was stopped after 16
+route iterations (see below), and steps 2 to 5 were started again by hand
+at commit 546eb03 on the database that step 1 had written, with the ECO
+recipe's own commands and a route capped at 12 iterations. That was stopped
+too, at 21:25, and the run ended there.
 
 Stage times
 -----------
@@ -58,8 +62,12 @@ ECO's leftover-violation route on three threads (17:00 to 17:56).
      - 56 min
      - 30 min
    * - Second clock leaf balance, route to the end
-     - still routing after 75 minutes (see below)
+     - stopped after 16 iterations and 2 h (224 violations)
      - 70 min with its extraction, clean after 35 iterations
+   * - Second clock leaf balance, route capped at 12 iterations, then the
+       leftover nets routed alone
+     - 77 min to 290 violations, then 12 iterations to about 500, stopped
+     - not run
 
 The leaf buffers before repair_design took that step from 22 min 40 s to
 2 min. The routes took about twice as long as run r26's.
@@ -99,9 +107,28 @@ through five buf_12 wire repeaters (1.6 ns) to ``partial_q[46]``, so a cell
 of that FIR was placed far from its neighbours. The ECO's setup step after
 the balances is there to repair it.
 
-The second balance found the sinks at 2.827 to 3.243 ns. Its route to the
-end read 75,609 violations in its first iteration and 392 after its
-twelfth, and its ninth to eleventh iterations took 8 to 10 minutes each.
+The second balance found the sinks at 2.827 to 3.243 ns and moved them to
+2.830 to 3.237 ns (29 leaf drivers swapped, 2 removed). Its route to the end
+read 75,609 violations in its first iteration, 392 after its twelfth and 224
+after its sixteenth, and its ninth and later iterations took 8 to 10
+minutes each, so it was stopped after two hours. Started again with the
+same balance (the counts repeated exactly) and the route capped at 12
+iterations, it left 290 violations. The ECO then routed the 520 nets at
+them, with 43 nets whose wires end on a pin at a worker boundary, alone:
+
+::
+
+    eco: 290 violations left, 520 nets at them or ending on a pin at a worker boundary (43) are routed again alone (attempt 1)
+    [INFO DRT-0199]   Number of violations = 7620.
+    [INFO DRT-0199]   Number of violations = 2657.
+    ...
+    [INFO DRT-0199]   Number of violations = 507.
+
+Ripped out of a full block whose other wires stay, those nets find no room
+and end with more violations than they started from. The second balance
+therefore routes to the end again, and the nets at leftover violations are
+routed alone only while at most 50 are left, as after an antenna round's
+capped route, where run r26 kept a single short for 48 iterations.
 
 Cross-ratio report with the gate enables judged
 -----------------------------------------------
@@ -157,7 +184,8 @@ routes after 16 iterations. After the main route and each round's route,
 the nets at each violation left, the nets with a pin within 3 um of it and
 the nets whose wires end on a pin at a worker boundary are routed again
 alone, the other nets keeping their wires without guides, up to three
-times. On this run's route-stage database, ten of its violations gave 10
+times and, after the result above, only while at most 50 violations are
+left. On this run's route-stage database, ten of its violations gave 10
 nets, a first attempt without the worker-boundary nets stopped with
 DRT-1231 on net2881, and with them (39 nets) the route went on. That test
 did not converge, since the other 1,577 violations of the draft lay between
@@ -168,6 +196,11 @@ unknown net.
 Not checked
 -----------
 
-The run has given no sign-off figure yet: the antenna rounds, the repair
-steps after the balances, the finish stage, the views and every sign-off
-step are still ahead of it.
+The run gives no sign-off figure. It did not reach the antenna rounds, the
+repair steps after the balances (setup stood at -0.487 ns at ss), the
+finish stage, the views or any sign-off step, so the mends of the
+estimator and the stricter cross-ratio report are not yet signed off on a
+layout. The leftover-violation routes after an antenna round, with few
+violations, were not exercised. The routes of this placement are about
+twice as slow as run r26's, and the cause was not traced beyond the
+different netlist and the even spread of the draft's violations.

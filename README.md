@@ -33,7 +33,7 @@ The RTL has changed since run r24: an update holds both step shifts as STEP
 stood when SUM began, and any tap count other than three stops elaboration.
 The cross-ratio report now judges clock-gate enables as well, and they miss
 the limit at ss. Run r27 lays out the present RTL from an empty build folder
-and has not yet reached sign-off (see Status), so the block is not signed
+and was stopped before sign-off (see Status), so the block is not signed
 off, and rows below that name run r24 describe the layout of the previous
 RTL. Each miss stands in `signoff/pending`.
 
@@ -113,13 +113,16 @@ r24.
 
 The block is not signed off while any row of `signoff/pending` stands. Run
 r27 (runs/r27-present-rtl-layout.rst) is `make route` and then `make
-signoff-steps` from an empty build folder on the present RTL and flow. Its
-stages through the route stage took 1 h 44 min, and its ECO's second clock
-leaf balance routes more slowly than run r26's did (392 violations after
-twelve iterations, some iterations taking 8 to 10 minutes), so it had not
-reached the antenna rounds, the repair steps or sign-off when this was
-written. The antenna rounds' routes now stop after 16 iterations, and the
-nets left at a violation are routed again alone.
+signoff-steps` from an empty build folder on the present RTL. Its stages
+through the route stage took 1 h 44 min, with repair_design at 2 minutes
+instead of 22 thanks to the leaf buffers, but its routes were about twice
+as slow as run r26's. The second clock leaf balance's route stood at 224
+violations after 16 iterations of 8 to 10 minutes, and routing the nets at
+the 290 violations that a 12-iteration cap left ended with about 500. The
+run was stopped there, before the antenna rounds, the repair steps and
+sign-off, so the present RTL has no sign-off figure yet. The antenna
+rounds' routes now stop after 16 iterations, and the nets at up to 50
+leftover violations are routed again alone.
 
 ## Release
 

@@ -164,7 +164,9 @@ extraction of the ECO's first clock leaf balance, which removes every
 wire. The ECO balances the clock leaves twice on extracted parasitics,
 each time routing every net again in its guides, the first time again as
 a seven-iteration draft and the second time to the end with up to five
-antenna rounds. It then repairs slew, capacitance and setup at ss, and
+antenna rounds, whose routes stop after 16 iterations. Where a route leaves
+at most 50 violations, the nets at them are routed again alone. It then
+repairs slew, capacitance and setup at ss, and
 hold at ff in both modes, on extracted parasitics and routes the changed
 nets again, with the kept nets beside the changes and those whose wires
 end on a pin at a worker boundary. A long wire that repair_design leaves

@@ -43,6 +43,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_placement.tcl
 export SRAM_HALO_UM = 10
 export CHANNEL_MOUTH_UM = 40
+# soft blockages round each SRAM corner, this far beyond the halo
+# (flow/tapcell.tcl)
+export CORNER_KEEPOUT_UM = 20
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = met4

@@ -28,6 +28,36 @@ foreach {left_lane right_lane} {0 1 1 2 3 4 4 5 6 7} {
   }
 }
 
+# SRAM corners
+# Where a channel opens into a strip, the wires that run down the channel
+# meet those that follow the SRAM's edge to its pins, and the placer put
+# cells right up to that corner. Run r27's draft route left 1,587
+# violations, most of them in a few such squares (201 at the south-east
+# corner of lane 3's SRAM, 140 at that of lane 4's), and the 290 left
+# after its second balance's route all lay within 25 um of the corners of
+# lanes 1 and 4. A soft blockage around every SRAM corner keeps the global
+# placer out of a square that reaches CORNER_KEEPOUT_UM beyond the halo
+# on each side; repair buffers may still go there.
+set corner_reach [expr { $halo + round($::env(CORNER_KEEPOUT_UM) * $dbu) }]
+set core [$block getCoreArea]
+set corners 0
+dict for {lane box} $srams {
+  foreach cx [list [$box xMin] [$box xMax]] {
+    foreach cy [list [$box yMin] [$box yMax]] {
+      set x0 [expr { max($cx - $corner_reach, [$core xMin]) }]
+      set y0 [expr { max($cy - $corner_reach, [$core yMin]) }]
+      set x1 [expr { min($cx + $corner_reach, [$core xMax]) }]
+      set y1 [expr { min($cy + $corner_reach, [$core yMax]) }]
+      if { $x1 > $x0 && $y1 > $y0 } {
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $blockage setSoft
+        incr corners
+      }
+    }
+  }
+}
+puts "tapcell: $corners SRAM corner blockages reaching $::env(CORNER_KEEPOUT_UM) um beyond the halo"
+
 # notch
 # The outline already leaves the notch out. A hard blockage and an
 # obstruction on every routing layer mark it in the abstract as well.

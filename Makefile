@@ -214,7 +214,10 @@ route: route-repair
 # (route-repair). The ECO's detailed route had stopped on pins without
 # access points (DRT-1231) on r12's, r21's and r22's routed databases,
 # until the nets whose wires end on a pin at a worker boundary were routed
-# again too (flow/eco.tcl).
+# again too (flow/eco.tcl). Each step's database is kept, and a stage that
+# was stopped goes on after the last step whose inputs are unchanged
+# (flow/eco_steps.sh). The base is the route stage's own database
+# (5_3_fillcell.odb, which the stage copies to 5_route.odb).
 ECO_STAMP = $(RESULTS)/5_4_eco.done
 ECO_BASE = $(RESULTS)/5_route.pre_eco.odb
 ECO_STEPS = ss:flow/flow.sdc:0.18:balance:7 ss:flow/flow.sdc:0.18:balance ss:flow/flow.sdc:0.05 ff:flow/flow.sdc:0.01 ff:constraints/shift.sdc:0.01
@@ -229,20 +232,11 @@ $(ECO_STEP_LIST): FORCE
 	@mkdir -p $(INPUTS)
 	@echo "$(strip $(ECO_STEPS))" | cmp -s - $@ || echo "$(strip $(ECO_STEPS))" > $@
 
-$(ECO_STAMP): $(RESULTS)/5_route.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/clock_balance.tcl $(ECO_STEP_LIST)
-	if [ ! -f $(ECO_BASE) ] || [ ! -f $@ ] || [ $(RESULTS)/5_route.odb -nt $@ ]; then \
-	  cp $(RESULTS)/5_route.odb $(ECO_BASE); \
-	fi
-	cp $(ECO_BASE) $(RESULTS)/5_route.odb
-	echo "eco: steps: $(or $(strip $(ECO_STEPS)),none)" > $(ECO_LOG)
-	for step in $(ECO_STEPS); do \
-	  set -- $$(echo $$step | tr : ' '); \
-	  ECO_ODB=$(RESULTS)/5_route.odb ECO_THREADS=$(NUM_CORES) ECO_CORNER=$$1 ECO_SDC=$$2 ECO_MARGIN=$$3 ECO_TASK=$$4 ECO_ROUTE_ITERATIONS=$$5 \
-	    ECO_SRAM_LIB=$(SRAM).lib FILL_CELLS="$(FILL_CELLS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) flow/eco.tcl >> $(ECO_LOG) 2>&1 || \
-	    { tail -n 20 $(ECO_LOG); cp $(ECO_BASE) $(RESULTS)/5_route.odb; exit 1; }; \
-	done
-	grep "^eco:" $(ECO_LOG)
+$(ECO_STAMP): $(RESULTS)/5_route.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/clock_balance.tcl $(INPUTS)/flow/eco_steps.sh $(ECO_STEP_LIST)
+	cmp -s $(RESULTS)/5_3_fillcell.odb $(ECO_BASE) || cp $(RESULTS)/5_3_fillcell.odb $(ECO_BASE)
+	OPENROAD="$(OPENROAD)" NUM_CORES=$(NUM_CORES) SRAM_LIB=$(SRAM).lib FILL_CELLS="$(FILL_CELLS)" \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_HOME=$(FLOW_HOME) \
+	  flow/eco_steps.sh $(RESULTS) $(ECO_LOG) $(ECO_STEPS)
 	touch $@
 
 # Sign-off times the layout again on extracted parasitics, so the final

@@ -362,6 +362,12 @@ if { $task eq "balance" } {
     exit 0
   }
 } elseif { $check eq "setup" } {
+  # After the global router's incremental start, repair_timing built its
+  # buffer trees from the global routes and stopped with RSZ-0074 on a net
+  # whose route reached one of its ten pins (run r28). Changed nets take
+  # placement estimates, as after the extraction.
+  est::set_parasitics_src placement
+
   # slew and capacitance on the extracted wires
   unset_case_analysis [get_ports scan_mode]
   repair_design -verbose
@@ -411,6 +417,7 @@ if { $task eq "balance" } {
     repair_timing -setup -setup_margin $margin -skip_gate_cloning -verbose
   }
 } else {
+  est::set_parasitics_src placement
   repair_timing -hold -hold_margin $margin -verbose
 }
 

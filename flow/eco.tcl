@@ -352,6 +352,38 @@ proc boundary_end {net worker decoder} {
   return $hit
 }
 
+# timing repair
+# repair_timing can stop with RSZ-0074 when it rebuffers a net whose tree it
+# builds from the global routes and finds fewer pins than the net has: on
+# run r28's setup step, net _18889_ (ten loads, its wire and guides intact)
+# stopped it before the first move. Such a net is kept out of the repair
+# (dont_touch while it runs) and the repair is started again.
+proc repair {args} {
+  set kept {}
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { ![regexp {RSZ-0074\] .* and net '([^']+)'} $output whole name] || [llength [get_nets -quiet $name]] != 1 } {
+      puts "eco: FAIL repair_timing: $message"
+      exit 1
+    }
+    puts "eco: repair_timing could not build the tree of net $name from the global routes, the net is left as it is"
+    set_dont_touch [get_nets $name]
+    lappend kept $name
+  }
+  foreach name $kept {
+    unset_dont_touch [get_nets $name]
+  }
+  if { $failed } {
+    puts "eco: FAIL repair_timing stopped 10 times"
+    exit 1
+  }
+}
+
 if { $task eq "balance" } {
   set balance_half $margin
   source $::env(FLOW_DIR)/clock_balance.tcl
@@ -362,12 +394,6 @@ if { $task eq "balance" } {
     exit 0
   }
 } elseif { $check eq "setup" } {
-  # After the global router's incremental start, repair_timing built its
-  # buffer trees from the global routes and stopped with RSZ-0074 on a net
-  # whose route reached one of its ten pins (run r28). Changed nets take
-  # placement estimates, as after the extraction.
-  est::set_parasitics_src placement
-
   # slew and capacitance on the extracted wires
   unset_case_analysis [get_ports scan_mode]
   repair_design -verbose
@@ -414,11 +440,10 @@ if { $task eq "balance" } {
   puts "eco: $buffered long-wire buffers"
   set_case_analysis $case_mode [get_ports scan_mode]
   if { [worst] < $margin } {
-    repair_timing -setup -setup_margin $margin -skip_gate_cloning -verbose
+    repair -setup -setup_margin $margin -skip_gate_cloning -verbose
   }
 } else {
-  est::set_parasitics_src placement
-  repair_timing -hold -hold_margin $margin -verbose
+  repair -hold -hold_margin $margin -verbose
 }
 
 # Only new and resized cells may move when legalizing, so every other

@@ -353,33 +353,25 @@ proc boundary_end {net worker decoder} {
 }
 
 # timing repair
-# repair_timing can stop with RSZ-0074 when it rebuffers a net whose tree it
-# builds from the global routes and finds fewer pins than the net has: on
-# run r28's setup step, net _18889_ (ten loads, its wire and guides intact)
-# stopped it before the first move. Such a net is kept out of the repair
-# (dont_touch while it runs) and the repair is started again.
+# repair_timing can stop with RSZ-0074 when it builds a net's tree from the
+# global routes and finds fewer pins than the net has. On run r28's setup
+# step net _18889_ (ten loads, its wire and guides intact) stopped it
+# before the first move, with the net dont_touch too. The repair then runs
+# again without rebuffering.
 proc repair {args} {
-  set kept {}
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {repair_timing {*}$args} message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    if { ![regexp {RSZ-0074\] .* and net '([^']+)'} $output whole name] || [llength [get_nets -quiet $name]] != 1 } {
-      puts "eco: FAIL repair_timing: $message"
-      exit 1
-    }
-    puts "eco: repair_timing could not build the tree of net $name from the global routes, the net is left as it is"
-    set_dont_touch [get_nets $name]
-    lappend kept $name
+  utl::teeStringBegin
+  set failed [catch {repair_timing {*}$args} message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    return
   }
-  foreach name $kept {
-    unset_dont_touch [get_nets $name]
+  if { ![regexp {RSZ-0074\] .* and net '([^']+)'} $output whole name] } {
+    puts "eco: FAIL repair_timing: $message"
+    exit 1
   }
-  if { $failed } {
-    puts "eco: FAIL repair_timing stopped 10 times"
+  puts "eco: repair_timing could not build the tree of net $name from the global routes, repaired again without rebuffering"
+  if { [catch {repair_timing {*}$args -skip_buffering} message] } {
+    puts "eco: FAIL repair_timing without rebuffering: $message"
     exit 1
   }
 }

@@ -355,25 +355,27 @@ proc boundary_end {net worker decoder} {
 # timing repair
 # repair_timing can stop with RSZ-0074 when it builds a net's tree from the
 # global routes and finds fewer pins than the net has. On run r28's setup
-# step net _18889_ (ten loads, its wire and guides intact) stopped it
-# before the first move, with the net dont_touch too. The repair then runs
-# again without rebuffering.
+# step net _18889_ (ten loads, its wire and guides intact, behind buffer
+# _49773_) stopped it before the first move, as dont_touch and with
+# -skip_buffering too. The repair then runs again without buffer removal,
+# and last without rebuffering either.
 proc repair {args} {
-  utl::teeStringBegin
-  set failed [catch {repair_timing {*}$args} message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    return
+  foreach skipped {{} {-skip_buffer_removal} {-skip_buffer_removal -skip_buffering}} {
+    if { [llength $skipped] } {
+      puts "eco: repair_timing could not build the tree of net $name from the global routes, repaired again with $skipped"
+    }
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args {*}$skipped} message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { ![regexp {RSZ-0074\] .* and net '([^']+)'} $output whole name] } {
+      break
+    }
   }
-  if { ![regexp {RSZ-0074\] .* and net '([^']+)'} $output whole name] } {
-    puts "eco: FAIL repair_timing: $message"
-    exit 1
-  }
-  puts "eco: repair_timing could not build the tree of net $name from the global routes, repaired again without rebuffering"
-  if { [catch {repair_timing {*}$args -skip_buffering} message] } {
-    puts "eco: FAIL repair_timing without rebuffering: $message"
-    exit 1
-  }
+  puts "eco: FAIL repair_timing: $message"
+  exit 1
 }
 
 if { $task eq "balance" } {

@@ -1098,7 +1098,9 @@ edges. The lane logic sits beside the write corner (port 0 pins on the bottom
 and left edges) and the estimator slice on the read side (port 1, top edge).
 Macros keep at least 60 um apart (the channels between the SRAMs of a tile
 row are about 200 um wide), their top edges follow the 6.9 um rule of thumb
-for sky130 SRAM rows, and channel mouths get soft blockages. The east column
+for sky130 SRAM rows, and channel mouths get soft blockages. So does a
+square round every SRAM corner, reaching 20 um beyond the 10 um keep-out,
+where the wires down a channel meet those along an SRAM edge. The east column
 is flush with the east core edge and lane 7 with the notch. The west column
 stands 26 um inside the west core edge, which leaves a 16 um strip of rows
 beside its keep-out for the buffers of the port 0 address and control pins

@@ -292,6 +292,17 @@ something are listed below the table.
      - not read
      - 54,325 synthesized
 
+   * - r28
+     - r27's build through the macro placement, ``make route`` at c1d43c6 with the SRAM corner blockages, then ``make signoff-steps`` at 152566d; ECO steps 3 to 5 by hand at 73a0824 on step 2's database (12 threads)
+     - ECO repair steps (see the record)
+     - -0.151 on 3 endpoints after the setup step without rebuffering, ECO estimate; -0.456 before it
+     - not read
+     - +0.081 at ff after the route repair, global-route parasitics
+     - none
+     - 261 after the draft route; 267 after the first balance's draft; 0 after 13 iterations of the second balance's route and after each antenna round
+     - not read
+     - 54,325 synthesized
+
 Records
 -------
 
@@ -317,3 +328,4 @@ Records
 - `r25-sram-pin-buffers-and-draft-routes.rst <r25-sram-pin-buffers-and-draft-routes.rst>`_: the SRAM pin buffers placed at the floorplan, buf_2 port buffers, draft routes where the next balance removes the wires, three stops on the way and the stage times
 - `r26-clean-signoff-run.rst <r26-clean-signoff-run.rst>`_: the first ``make signoff`` from an empty build folder at one commit, its stage times, the cause of repair_design's time after global placement, and the leaf buffers that remove it
 - `r27-present-rtl-layout.rst <r27-present-rtl-layout.rst>`_: the present RTL from an empty build folder, stage times with the leaf buffers, slower routes, the cross-ratio report with gate enables judged, and why the nets at 290 leftover violations cannot be routed alone
+- `r28-sram-corner-keepouts.rst <r28-sram-corner-keepouts.rst>`_: soft blockages round the SRAM corners, where r27's routes stalled, routes twice as fast and clean, the ECO steps kept one by one, and the setup step's RSZ-0074

@@ -32,10 +32,10 @@ runs/r24-clock-leaf-balance.rst.
 The RTL has changed since run r24: an update holds both step shifts as STEP
 stood when SUM began, and any tap count other than three stops elaboration.
 The cross-ratio report now judges clock-gate enables as well, and they miss
-the limit at ss. Run r27 lays out the present RTL from an empty build folder
-and was stopped before sign-off (see Status), so the block is not signed
-off, and rows below that name run r24 describe the layout of the previous
-RTL. Each miss stands in `signoff/pending`.
+the limit at ss. Runs r27 and r28 lay out the present RTL; neither has
+reached sign-off yet (see Status), so the block is not signed off, and rows
+below that name run r24 describe the layout of the previous RTL. Each miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ on their typical-only Liberty and are estimates.
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors are listed in the specification's Verification section) | r09, r21, r22, r23 and r24 sign-off runs |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
 
-Runs r01 to r24 are recorded in [runs/](runs/index.rst), and the sign-off
+Runs r01 to r28 are recorded in [runs/](runs/index.rst), and the sign-off
 figures of run r24 in `runs/signoff.csv`, which `signoff run --record`
 writes.
 
@@ -111,18 +111,19 @@ limit in sign-off, the clock report's segment budget, starting utilization
 um2 against at most 3,340,000 um2, the same cause), the last four from run
 r24.
 
-The block is not signed off while any row of `signoff/pending` stands. Run
-r27 (runs/r27-present-rtl-layout.rst) is `make route` and then `make
-signoff-steps` from an empty build folder on the present RTL. Its stages
-through the route stage took 1 h 44 min, with repair_design at 2 minutes
-instead of 22 thanks to the leaf buffers, but its routes were about twice
-as slow as run r26's. The second clock leaf balance's route stood at 224
-violations after 16 iterations of 8 to 10 minutes, and routing the nets at
-the 290 violations that a 12-iteration cap left ended with about 500. The
-run was stopped there, before the antenna rounds, the repair steps and
-sign-off, so the present RTL has no sign-off figure yet. The antenna
-rounds' routes now stop after 16 iterations, and the nets at up to 50
-leftover violations are routed again alone.
+The block is not signed off while any row of `signoff/pending` stands.
+Run r28 (runs/r28-sram-corner-keepouts.rst) lays out the present RTL with
+soft blockages round the SRAM corners, where run r27's routes had stalled.
+Its draft route left 261 violations after 28 minutes (r27: 1,587 after 51),
+and the second clock leaf balance routed clean in 13 iterations, with its
+antenna rounds. The ECO's setup step then stopped in repair_timing with
+RSZ-0074 on a net whose tree it could not build from the global routes;
+the repair now retries without buffer removal and then without
+rebuffering, which left -0.151 ns on three endpoints of lane 6's FIR at
+ss. Steps 3 to 5 were continued by hand on the second balance's database,
+and the run had not reached sign-off when this was written, so the
+present RTL has no sign-off figure yet. The ECO keeps each step's
+database and goes on after the last step whose inputs are unchanged.
 
 ## Release
 

@@ -191,13 +191,42 @@ register. The post-route leaf balance would also have to leave the new
 clock nets alone. None of this is in the flow; the miss stays in
 ``signoff/pending``.
 
+Sign-off
+--------
+
+After the setup step the extraction read -0.367 ns at ss. The hold steps
+at ff found nothing to repair (+0.091 ns in func, +0.087 ns in shift, on
+the ECO's extraction), and ``make signoff-steps`` then ran the final
+stage, the views and ``signoff run --record``. Its checks that had ended
+when this record was written:
+
+::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net1381 on met1 at u_estimator.gen_estimate[6].delay_value[1]$_DFF_PN0_/D (ratio 414.02, at most 400.00)
+    OPEN  electrical   13 of 19 items passed
+            fail capacitance/func/ss_100C_1v60: 6 pins over; worst gen_lane[1].u_capture.u_sram.u_macro/dout1[4] 66.5 fF (at most 27.56), gen_lane[1].u_capture.u_sram.u_macro/dout1[13] 62.1 fF (at most 27.56)
+    FAIL  slack        44 of 45 items passed
+            fail setup/func/ss_100C_1v60: -0.3673 ns (at least 0), gen_lane[6].u_bank.tap_active[35]$_DFF_PN0_/Q to gen_lane[6].u_fdfir.partial_q[21]$_DFF_PN0_/D; 4 of 16784 endpoints miss, by 0.7596 ns in all
+
+Design, size, structure, bench, grid, macros, crossings, placement,
+equivalence, parasitics, corners, coverage, exceptions, clocks,
+constraints and the SDC passed. The SRAM pin report at ss in mode func
+lists the six overloaded outputs, all on read ports (dout1): lane 1's
+dout1[4] (66.50 fF, 4 diodes, 173 um), dout1[13] (62.10 fF, 11 diodes,
+184 um), dout1[12] (38.07 fF) and dout1[2] (34.37 fF), lane 3's dout1[1]
+(44.34 fF) and lane 0's dout1[1] (39.38 fF). Why these nets run so far
+from their pins to their buffers was not traced. The three misses stand
+in ``signoff/pending`` with these figures.
+
 Not checked
 -----------
 
-The run gives no sign-off figure yet: at the time of this record the hand
-continuation was in the setup step's route, with steps 4 and 5 (hold at ff
-in both modes), the final stage, the views and the sign-off steps still to
-come. The effect of the corner blockages was judged on this one placement
+The checks of ``signoff run`` that had not ended when this record was
+written (among them the rule deck, LVS, the routing check, gate-level
+simulation, power and IR drop), the clock, cross-ratio and SRAM pin reports
+at every corner and mode but ss in func, the floorplan check, the reset and
+scan simulations and the views check are not given here. The effect of the corner blockages was judged on this one placement
 against run r27's; no run with another seed or blockage size was made.
 The cause of RSZ-0074 in the global router's routes of a read database was
 not traced, and the setup repair without rebuffering may leave the setup

@@ -14,10 +14,10 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![Routed block](doc/routed.png)
 
-The routed block of run r24 (`make signoff-steps` from the post-route ECO
-on, over run r22's routed database): eight SRAMs in the tiles of their
-lanes, logic and wiring in the channels and the gaps between them, the
-north-east notch empty. The detailed route is clean.
+The routed block of run r28 (the present RTL with the SRAM corner
+blockages, through the post-route ECO): eight SRAMs in the tiles of their
+lanes, logic and wiring in the channels and the strips between them, the
+north-east notch empty.
 
 The last passing sign-off is run r23's (SIGNOFF PASS, 28 checks passed,
 among them the rule deck, LVS, routing, antennas, slew and capacitance,
@@ -32,23 +32,25 @@ runs/r24-clock-leaf-balance.rst.
 The RTL has changed since run r24: an update holds both step shifts as STEP
 stood when SUM began, and any tap count other than three stops elaboration.
 The cross-ratio report now judges clock-gate enables as well, and they miss
-the limit at ss. Runs r27 and r28 lay out the present RTL; neither has
-reached sign-off yet (see Status), so the block is not signed off, and rows
-below that name run r24 describe the layout of the previous RTL. Each miss
-stands in `signoff/pending`.
+the limit at ss. Run r28 lays out the present RTL through sign-off, which
+fails on setup at ss (-0.367 ns on four endpoints of lane 6's FIR), one
+antenna net and six SRAM output pins over their capacitance limit (see
+Status), so the block is not signed off. Rows below that name run r24
+describe the layout of the previous RTL. Each miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures of runs r18, r21, r22, r23 and r24 come from `make signoff-steps` (`signoff run --record` and the
+Figures of runs r18, r21, r22, r23, r24 and r28 come from `make signoff-steps` (`signoff run --record` and the
 project's reports) on extracted parasitics; figures through the SRAMs rest
 on their typical-only Liberty and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, mode func | closed | +0.303 ns (r23: +0.290 ns; r21: -0.064 ns on 2 endpoints; r15: -0.607 ns, before the clk_h gate-enable multicycle) | r24 |
-| Setup at ss_100C_1v60, mode shift | closed | met | r24 |
-| Hold at ff_n40C_1v95, mode func | closed | met (both modes' worst, +0.052 ns), and met at tt | r24 |
-| Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r24 |
+| Setup at ss_100C_1v60, mode func | closed | not met: -0.367 ns on 4 endpoints in lane 6's FIR, after a setup repair without rebuffering (RSZ-0074); the previous RTL's run r24 met it at +0.303 ns | r28 |
+| Setup at ss_100C_1v60, mode shift | closed | met | r28 |
+| Hold at ff_n40C_1v95, mode func | closed | met, and met at tt (r24: +0.052 ns, both modes' worst) | r28 |
+| Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r28 |
 | Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.318, 3.288, 3.296 ns at ss on the sign-off parasitics; the tree to the gates takes 2.42 to 2.44 ns against its 1.9 ns budget | r24, clock report |
 | Skew within a domain | at most 0.6 ns | 0.411, 0.371, 0.382 ns at ss (r23: 0.657, 0.637, 0.686 ns); at ff 0.192, 0.177, 0.136 ns, sign-off parasitics | r24, clock report |
 | Skew on cross-ratio paths | at most 0.6 ns | not met at ss: 886 clock-gate enables over, worst 0.901 ns (clk_q to clk_s); every other endpoint within, worst 0.525 ns; at ff every endpoint within, gate enables 0.295 ns; after the first clock leaf balance, on the draft route's extracted parasitics (run r24's 0.552 ns left the gate enables out) | r27, cross-ratio report |
@@ -62,8 +64,8 @@ on their typical-only Liberty and are estimates.
 | Global route | no overflow | none, with the flow's settings | r11, r12, r15, r18, r21, r22 |
 | Detailed route | no violation | none (routing check and the kit's rule deck), also after the balance steps routed every net again | r14, r15, r18, r21, r22, r23, r24 |
 | LVS | layout matches the netlist | matched, the SRAMs as black boxes | r14, r15, r18, r21, r22, r23, r24 |
-| Antenna rule | no net over | none; the ECO's antenna rounds after each balance step found 116, 10 and 0, and 78, 7, 1 and 0 nets | r24 |
-| Slew and capacitance | within the Liberty and SDC limits | 1 pin over: lane 1's SRAM output dout1[11], 31.98 fF at ss against 27.56, with three antenna diodes on its net; slew within (r23: none over) | r24 |
+| Antenna rule | no net over | 1 net over (net1381, ratio 414 against 400), left after the five antenna rounds of the ECO's setup step (r24: none) | r28 |
+| Slew and capacitance | within the Liberty and SDC limits | 6 SRAM read-port outputs over their capacitance limit, worst lane 1's dout1[4] at 66.5 fF at ss against 27.56, on nets up to 184 um long with up to 11 diodes; slew within (r24: 1 pin, 31.98 fF) | r28 |
 | Size | about 40,000 instances | 53,210 synthesized, 61,755 cells, 6,700 diodes and 16,520 taps in the routed block | r09 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors are listed in the specification's Verification section) | r09, r21, r22, r23 and r24 sign-off runs |
 | RTL coverage (lines, branches) | 90%, 90% | 100% of 702, 100% of 254 | r09 sign-off run |
@@ -104,12 +106,12 @@ and the cross-ratio endpoints other than clock-gate enables, which its
 report did not judge, at ss and ff, the antenna rule, the rule deck, LVS and
 the routing check.
 
-Open, each with its figure in `signoff/pending`: the cross-ratio report's
-clock-gate enables at ss (run r27), one SRAM output pin over its capacitance
-limit in sign-off, the clock report's segment budget, starting utilization
-(37.8% against 46%) and the outline goal of the limits (die area 3,670,401
-um2 against at most 3,340,000 um2, the same cause), the last four from run
-r24.
+Open, each with its figure in `signoff/pending`: setup at ss in mode func,
+one antenna net and six SRAM output pins over their capacitance limit (run
+r28), the cross-ratio report's clock-gate enables at ss (run r27), the
+clock report's segment budget, starting utilization (37.8% against 46%) and
+the outline goal of the limits (die area 3,670,401 um2 against at most
+3,340,000 um2, the same cause), the last three from run r24.
 
 The block is not signed off while any row of `signoff/pending` stands.
 Run r28 (runs/r28-sram-corner-keepouts.rst) lays out the present RTL with
@@ -120,10 +122,12 @@ antenna rounds. The ECO's setup step then stopped in repair_timing with
 RSZ-0074 on a net whose tree it could not build from the global routes;
 the repair now retries without buffer removal and then without
 rebuffering, which left -0.151 ns on three endpoints of lane 6's FIR at
-ss. Steps 3 to 5 were continued by hand on the second balance's database,
-and the run had not reached sign-off when this was written, so the
-present RTL has no sign-off figure yet. The ECO keeps each step's
-database and goes on after the last step whose inputs are unchanged.
+ss as estimated and -0.367 ns on four in sign-off. Steps 3 to 5 were
+continued by hand on the second balance's database, and `make
+signoff-steps` ran the rest. Hold is met in both modes at every corner.
+Sign-off also lists one antenna net and six SRAM read-port outputs over
+their capacitance limit. The ECO keeps each step's database and goes on
+after the last step whose inputs are unchanged.
 
 ## Release
 

@@ -197,8 +197,7 @@ Sign-off
 After the setup step the extraction read -0.367 ns at ss. The hold steps
 at ff found nothing to repair (+0.091 ns in func, +0.087 ns in shift, on
 the ECO's extraction), and ``make signoff-steps`` then ran the final
-stage, the views and ``signoff run --record``. Its checks that had ended
-when this record was written:
+stage, the views and ``signoff run --record``, which ended:
 
 ::
 
@@ -208,10 +207,15 @@ when this record was written:
             fail capacitance/func/ss_100C_1v60: 6 pins over; worst gen_lane[1].u_capture.u_sram.u_macro/dout1[4] 66.5 fF (at most 27.56), gen_lane[1].u_capture.u_sram.u_macro/dout1[13] 62.1 fF (at most 27.56)
     FAIL  slack        44 of 45 items passed
             fail setup/func/ss_100C_1v60: -0.3673 ns (at least 0), gen_lane[6].u_bank.tap_active[35]$_DFF_PN0_/Q to gen_lane[6].u_fdfir.partial_q[21]$_DFF_PN0_/D; 4 of 16784 endpoints miss, by 0.7596 ns in all
+    OPEN  goals        3 of 4 items passed
+            fail die_area_um2: 3.681e+06 (at most 3.34e+06)
+    SIGNOFF FAIL stendal_hrc (not signed off): 24 passed; failed: antenna, slack; open: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Design, size, structure, bench, grid, macros, crossings, placement,
-equivalence, parasitics, corners, coverage, exceptions, clocks,
-constraints and the SDC passed. The SRAM pin report at ss in mode func
+The rule deck, LVS, the routing check, gate-level simulation, power, IR
+drop, design, size, structure, bench, mutants, RTL, grid, macros,
+crossings, placement, equivalence, parasitics, corners, coverage,
+exceptions, clocks, constraints and the SDC passed. ``runs/signoff.csv``
+holds the run's figures. The SRAM pin report at ss in mode func
 lists the six overloaded outputs, all on read ports (dout1): lane 1's
 dout1[4] (66.50 fF, 4 diodes, 173 um), dout1[13] (62.10 fF, 11 diodes,
 184 um), dout1[12] (38.07 fF) and dout1[2] (34.37 fF), lane 3's dout1[1]
@@ -222,11 +226,18 @@ in ``signoff/pending`` with these figures.
 Not checked
 -----------
 
-The checks of ``signoff run`` that had not ended when this record was
-written (among them the rule deck, LVS, the routing check, gate-level
-simulation, power and IR drop), the clock, cross-ratio and SRAM pin reports
-at every corner and mode but ss in func, the floorplan check, the reset and
-scan simulations and the views check are not given here. The effect of the corner blockages was judged on this one placement
+The project's own reports after sign-off: the clock report passed at ss
+and ff (skew within each clock 0.383 ns late and 0.346 ns early on clk_q
+at ss, against 0.6 ns), and the cross-ratio report passed at ff and
+failed at ss with 874 misses, all gate enables (worst 0.812 ns, clk_q to
+clk_s). The views check failed with 28 misses, every one a clock-to-output
+arc of the ff timing model that differs from the block's own timing by
+about 0.2 ps (``axi_awready``: model 1.34407 ns, block 1.34386 ns), over
+the check's tolerance; its cause was not traced. The SRAM pin reports at
+the other corners and modes, the floorplan check and the reset and scan
+simulations were still running when this record was written and are not
+given here. The die area read 3,681,000 um2 against run r24's 3,670,401
+um2 on the same outline, which was not looked into. The effect of the corner blockages was judged on this one placement
 against run r27's; no run with another seed or blockage size was made.
 The cause of RSZ-0074 in the global router's routes of a read database was
 not traced, and the setup repair without rebuffering may leave the setup

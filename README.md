@@ -51,9 +51,9 @@ on their typical-only Liberty and are estimates.
 | Setup at ss_100C_1v60, mode shift | closed | met | r28 |
 | Hold at ff_n40C_1v95, mode func | closed | met, and met at tt (r24: +0.052 ns, both modes' worst) | r28 |
 | Hold at ff_n40C_1v95, mode shift | closed | met, and met at tt (r15: -0.027 ns) | r28 |
-| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | 3.318, 3.288, 3.296 ns at ss on the sign-off parasitics; the tree to the gates takes 2.42 to 2.44 ns against its 1.9 ns budget | r24, clock report |
-| Skew within a domain | at most 0.6 ns | 0.411, 0.371, 0.382 ns at ss (r23: 0.657, 0.637, 0.686 ns); at ff 0.192, 0.177, 0.136 ns, sign-off parasitics | r24, clock report |
-| Skew on cross-ratio paths | at most 0.6 ns | not met at ss: 886 clock-gate enables over, worst 0.901 ns (clk_q to clk_s); every other endpoint within, worst 0.525 ns; at ff every endpoint within, gate enables 0.295 ns; after the first clock leaf balance, on the draft route's extracted parasitics (run r24's 0.552 ns left the gate enables out) | r27, cross-ratio report |
+| Insertion delay, clk_s, clk_h, clk_q | at most 3.5 ns | within at ss and ff, the clock report passes (r24: 3.318, 3.288, 3.296 ns at ss, with the tree to the gates over its 1.9 ns budget) | r28, clock report |
+| Skew within a domain | at most 0.6 ns | within at ss and ff, 0.383 ns late and 0.346 ns early on clk_q at ss (r24: 0.411, 0.371, 0.382 ns at ss) | r28, clock report |
+| Skew on cross-ratio paths | at most 0.6 ns | not met at ss: 874 clock-gate enables over, worst 0.812 ns (clk_q to clk_s); every other endpoint within, worst 0.498 ns; at ff every endpoint within, on the sign-off parasitics (run r24's 0.552 ns left the gate enables out) | r28, cross-ratio report |
 | Starting utilization | 46% | 37.8% by the specification's measure (37.9% planned); at 45.5% the layout did not route (r08 to r10), and at 40.1% the detailed route took twice r11's iterations, so the outline is sized for 38% | r24 (`make floorplan-check`), r11 |
 | Per-tile density at the floorplan | at most 60% | 48.1% in the worst tile | `make floorplan-check` at commit f6b2f1b |
 | Static IR drop per rail | at most 2% | 0.24% on VDD and VSS, an estimate (SRAM power from its Liberty), at 99.2 mW | r18 |
@@ -107,11 +107,12 @@ report did not judge, at ss and ff, the antenna rule, the rule deck, LVS and
 the routing check.
 
 Open, each with its figure in `signoff/pending`: setup at ss in mode func,
-one antenna net and six SRAM output pins over their capacitance limit (run
-r28), the cross-ratio report's clock-gate enables at ss (run r27), the
-clock report's segment budget, starting utilization (37.8% against 46%) and
-the outline goal of the limits (die area 3,670,401 um2 against at most
-3,340,000 um2, the same cause), the last three from run r24.
+one antenna net, six SRAM output pins over their capacitance limit, the
+cross-ratio report's clock-gate enables at ss and 28 arcs of the ff timing
+model that the views check finds about 0.2 ps off (run r28), starting
+utilization (37.8% against 46%) and the outline goal of the limits (die
+area 3,670,401 um2 against at most 3,340,000 um2, the same cause), the last
+two from run r24. Run r28's clock report passes at ss and ff.
 
 The block is not signed off while any row of `signoff/pending` stands.
 Run r28 (runs/r28-sram-corner-keepouts.rst) lays out the present RTL with

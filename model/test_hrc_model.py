@@ -152,6 +152,79 @@ def workload_history(estimator, updates):
     return hrc_model.run_calibration(adc, hrc_signal.WORKLOAD_OFFSETS, estimator, updates)
 
 
+# clk_s cycles from one window to the next in automatic mode with no window discarded
+BLOCK_WINDOW_SPACING = 5252
+
+
+def block_spacing_errors(offsets, first_update, updates=24):
+    # worst gain error (percent of the expected gain) and delay error (samples) from first_update on, over
+    # eight window starts spread across the 4096-sample period and four noise draws
+    gain_target, delay_target = hrc_signal.expected_estimates(hrc_signal.WORKLOAD_GAINS, hrc_signal.WORKLOAD_SKEWS)
+    gain_error = 0.0
+    delay_error = 0.0
+    gain_wander = 0.0
+    delay_wander = 0.0
+    for seed in (7, 1, 2, 3):
+        adc = hrc_signal.mixer_streams(hrc_signal.PERIOD, hrc_signal.workload_tones(), hrc_signal.WORKLOAD_OFFSETS,
+                                       hrc_signal.WORKLOAD_GAINS, hrc_signal.WORKLOAD_SKEWS,
+                                       hrc_signal.WORKLOAD_NOISE, seed=seed)
+        for start in range(100, hrc_signal.PERIOD, hrc_signal.PERIOD // 8):
+            history = hrc_model.run_calibration(adc, offsets, hrc_model.Estimator(), updates,
+                                                spacing=BLOCK_WINDOW_SPACING, first=start)
+            for gain, delay in history[first_update:]:
+                gain_error = max(gain_error, float(np.max(100 * np.abs(gain - gain_target) / gain_target)))
+                delay_error = max(delay_error, float(np.max(np.abs(delay - delay_target))) / hrc_model.DELAY_UNIT)
+
+            # rms over lanes of each estimate's spread over the updates
+            gains = np.array([gain for gain, _ in history[first_update:]])
+            delays = np.array([delay for _, delay in history[first_update:]])
+            gain_wander = max(gain_wander, float(np.sqrt(np.mean(np.var(gains, axis=0)))))
+            delay_wander = max(delay_wander, float(np.sqrt(np.mean(np.var(delays, axis=0)))))
+    return gain_error, delay_error, gain_wander, delay_wander
+
+
+def image_db(gains, skews, taps, bin_index):
+    # image of a single tone at iq over the tone, for a tone on an FFT bin of the 4096-sample period
+    period = hrc_signal.PERIOD
+    tone = [hrc_signal.Tone(1, hrc_signal.bin_frequency(bin_index), 400.0, 0.4)]
+    adc = hrc_signal.mixer_streams(2 * period, tone, None, gains, skews)
+    result = hrc_model.run_datapath(adc, [(0, hrc_model.CoefficientSet(taps=taps))])
+    kept = np.arange(period, 2 * period, 2)
+    output = result["output_i"][kept] + 1j * result["output_q"][kept]
+    amplitudes = tone_amplitudes(output, [bin_index, -bin_index])
+    return 20 * np.log10(max(amplitudes[-bin_index], 1e-12) / amplitudes[bin_index])
+
+
+def workload_class_results(count=256, updates=12):
+    # eight fundamental tones of equal amplitude, 105 ADC LSB rms in all, with random frequencies, phases,
+    # gains and lateness, no offset or noise, calibrated from reset; image tones near 0.02 and 0.1 cycle per sample
+    generator = np.random.default_rng(2026)
+    samples = 100 + BLOCK_WINDOW_SPACING * updates + hrc_model.WINDOW
+    nominal = hrc_model.taps_from_estimates(np.full(hrc_model.LANES, hrc_model.NOMINAL_GAIN),
+                                            np.full(hrc_model.LANES, hrc_model.NOMINAL_DELAY))
+    results = []
+    for _ in range(count):
+        frequencies = generator.uniform(-0.25, 0.25, 8)
+        phases = generator.uniform(0.0, 2 * np.pi, 8)
+        gains = generator.uniform(0.97, 1.03, hrc_model.LANES)
+        skews = generator.uniform(-0.045, 0.045, hrc_model.LANES)
+        tones = [hrc_signal.Tone(1, frequency * hrc_signal.SAMPLE_RATE, 52.5, phase)
+                 for frequency, phase in zip(frequencies, phases)]
+        adc = hrc_signal.mixer_streams(samples, tones, None, gains, skews)
+        estimator = hrc_model.Estimator()
+        hrc_model.run_calibration(adc, np.zeros(hrc_model.LANES, dtype=np.int64), estimator, updates,
+                                  spacing=BLOCK_WINDOW_SPACING)
+        gain_target, delay_target = hrc_signal.expected_estimates(gains, skews)
+        calibrated = hrc_model.taps_from_estimates(estimator.gain, estimator.delay)
+        results.append({
+            "gain": float(np.max(100 * np.abs(estimator.gain - gain_target) / gain_target)),
+            "delay": float(np.max(np.abs(estimator.delay - delay_target))) / hrc_model.DELAY_UNIT,
+            "before": [image_db(gains, skews, nominal, index) for index in (82, 410)],
+            "after": [image_db(gains, skews, calibrated, index) for index in (82, 410)],
+        })
+    return results
+
+
 class Requantization(unittest.TestCase):
     def test_boundaries(self):
         self.assertEqual(requant_failures(hrc_model.requant), [])
@@ -299,6 +372,43 @@ class TapsAndEstimator(unittest.TestCase):
         figure("convergence_gain_error", " ".join("%.1f" % value for value in gain_error))
         figure("convergence_delay_error", " ".join("%.1f" % value for value in delay_error))
         self.assertEqual(convergence_failures(history), [])
+
+    def test_convergence_at_block_spacing(self):
+        gain_error, delay_error, gain_wander, delay_wander = block_spacing_errors(hrc_signal.WORKLOAD_OFFSETS, 6)
+        figure("block_spacing_gain_error_pct", "%.2f" % gain_error)
+        figure("block_spacing_delay_error_samples", "%.4f" % delay_error)
+        figure("block_spacing_wander_units", "gain %.1f delay %.1f" % (gain_wander, delay_wander))
+        self.assertLessEqual(gain_error, 1.1)
+        self.assertLessEqual(delay_error, 0.022)
+        self.assertLessEqual(gain_wander, 3.0)
+        self.assertLessEqual(delay_wander, 13.0)
+
+    def test_block_spacing_without_offsets_fails(self):
+        gain_error, _, _, _ = block_spacing_errors(np.zeros(hrc_model.LANES, dtype=np.int64), 6)
+        figure("block_spacing_no_offset_gain_error_pct", "%.2f" % gain_error)
+        self.assertGreater(gain_error, 1.1)
+
+    def test_workload_class(self):
+        results = workload_class_results()
+        gain = np.array([result["gain"] for result in results])
+        delay = np.array([result["delay"] for result in results])
+        before = np.array([result["before"] for result in results])
+        after = np.array([result["after"] for result in results])
+        risen = after > before
+        rise = np.where(risen, after - before, 0.0)
+        figure("class_gain_error_pct", "%.2f to %.2f median %.2f" % (gain.min(), gain.max(), np.median(gain)))
+        figure("class_delay_error_samples", "%.4f to %.4f median %.4f" % (delay.min(), delay.max(), np.median(delay)))
+        figure("class_image_before_db", "%.1f to %.1f" % (before.min(), before.max()))
+        figure("class_image_after_db", "%.1f to %.1f" % (after.min(), after.max()))
+        figure("class_image_risen", "%d workloads, up to %.1f dB, from %.1f dB or below" %
+               (int(np.count_nonzero(np.any(risen, axis=1))), rise.max(), before[risen].max()))
+        self.assertLessEqual(gain.max(), 3.7)
+        self.assertLessEqual(delay.max(), 0.12)
+        self.assertLessEqual(float(np.median(gain)), 1.0)
+        self.assertLessEqual(float(np.median(delay)), 0.015)
+        self.assertLessEqual(after.max(), -42.0)
+        self.assertLessEqual(int(np.count_nonzero(np.any(risen, axis=1))), 14)
+        self.assertLessEqual(rise.max(), 10.05)
 
     def test_manual_mode_keeps_taps(self):
         adc = hrc_signal.workload_streams(hrc_signal.PERIOD)

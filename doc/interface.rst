@@ -568,16 +568,18 @@ Requests that meet
    * - Swap strobe, datapath soft reset or invalid sample during a capture
      - The window restarts at address 0.
    * - CTRL.CAL_EN cleared during a capture
-     - The capture is abandoned at the next clk_q edge, and a window that
-       has filled by that edge is dropped too. WINDOW_FULL falls one clk_h
-       cycle after STATE reads 0.
+     - No pair is registered after C. The capture is abandoned at the next
+       clk_q edge, and a window that has filled by that edge is dropped too.
+       WINDOW_FULL falls one clk_h cycle after STATE reads 0.
    * - CTRL.CAL_EN cleared during a read or update
      - The update finishes with its tap writes and request, then the
        estimator goes idle.
-   * - STEP written while STATE reads 3
-     - The running update keeps the STEP that stood at the end of the first
-       clk_q cycle of SUM for every lane, and the new value is used from the
-       next update.
+   * - STEP written while the estimator reads, sums or updates
+     - A STEP write that completes before the clk_q edge ending the first
+       clk_q cycle of SUM (the cycle after STATE changes from 2 to 3) is used
+       by the running update, and one that completes at that edge or later
+       from the next update. Both shifts of every lane come from that one
+       value.
 
 Reset at the ports
 ==================

@@ -507,12 +507,12 @@ so one shift less per halving of the signal power keeps the same speed. The
 estimates reset to gain 1024 and delay 0 and are readable in EST[p]. New taps
 follow from each lane's gain and delay by the tap formula.
 
-An update uses STEP as it stood at the end of the first clk_q cycle of SUM
-(the cycle after STATE changes from 2 to 3), so a STEP write that completes
-at the clk_q edge ending that cycle or later takes effect at the next update.
+Both shifts of every lane in one update come from one STEP value. Which
+update a STEP write reaches is given in the interface document, under
+Requests that meet.
 
 For a lane with gain error g_p and sampling lateness tau_p (in samples), the
-estimates settle to gain_p = K / g_p, with K chosen so that the mean of the
+estimates approach gain_p = K / g_p, with K chosen so that the mean of the
 eight gains stays 1024, and delay_p = 2048 (tau_p - mean of tau).
 
 The reference model's workload is the sum of the tones below. Lane p sees a
@@ -612,17 +612,34 @@ to 10 bits. The lane level is about 105 ADC LSB rms.
      - 0.035
      - -0.025
 
-On this workload the gain error stays within 0.5% and the delay error within
-0.011 sample after about 8 updates, and the third and fifth harmonic content
-leaves a wander of about 2 gain units and 6 delay units rms. These figures
-hold for this workload alone, because they depend on the tones, harmonics,
-noise and offsets as well as on the gains and skews. On workloads of eight
-fundamental tones at 105 ADC LSB rms within plus or minus 0.25 cycle per
-sample, with gains of 0.97 to 1.03 and lateness up to 0.045 sample, the
-estimator leaves a gain error of 0.7% to 1.3% and a delay error of 0.005 to
-0.015 sample after 12 updates, while the image rejection improves. In manual
-mode the estimates keep integrating while the taps stay, so they drift with
-the same residual error.
+The figures below come from the reference model's tests (``make
+model-test``), run with the block's window spacing. In automatic mode with no window discarded, windows
+start 5252 clk_s cycles apart, so successive windows fall on different parts
+of the workload's 4096-sample period, and the error left after an update
+depends on where they fall.
+
+On this workload, with OFFSET[p] holding the lane offsets of the table, STEP
+at its reset value and the block in automatic mode from reset, the largest
+gain error stays within 1.1% and the largest delay error within 0.022 sample
+from update 6 to update 24. This holds for eight first windows spread over
+the period and four noise draws. The estimates do not settle to constants.
+From update to update they wander by up to about 3 gain units and 13 delay
+units rms. With OFFSET left at 0 the offsets take the gain error to about 3%.
+These figures hold for this workload alone, because they depend on the
+tones, harmonics, noise and offsets as well as on the gains and skews.
+
+Over 256 workloads drawn at random from a wider class (eight fundamental
+tones of equal amplitude, 105 ADC LSB rms in all, at frequencies within plus
+or minus 0.25 cycle per sample with random phases, gains of 0.97 to 1.03,
+lateness within plus or minus 0.045 sample, no offset or noise), 12 updates
+leave a gain error of 0.2% to 3.6% (median 0.9%) and a delay error of 0.003
+to 0.11 sample (median 0.014). The image of a 400 LSB tone near 0.02 or 0.1
+cycle per sample goes from -34 to -68 dB before calibration to -42 to -89 dB
+after. In 14 of the 256 workloads it rises at one of the two frequencies, by
+up to 10 dB, each time from a level of -44.6 dB or lower.
+
+In manual mode the estimates keep integrating while the taps stay, so they
+drift with the same residual error.
 
 Sequence
 --------
@@ -669,12 +686,13 @@ clk_q edge that enters CAPTURE, unless the capture rules restart the window.
 WINDOW_FULL rises at the clk_h edge at which the SRAMs write the last pair,
 and READ begins at the first clk_q edge after it. The request is taken by the
 register file two clk_h edges after the clk_q edge that ends the last tap
-write, and the next capture begins then. One update takes about 5260 clk_s
-cycles (68.6 us) when no window is discarded. The EST registers change lane
-by lane during UPDATE, so they are read while STATE is not 3, or after
-UPDATES has moved. Clearing CAL_EN abandons a capture at the next clk_q edge,
-while a read or update that is running finishes with its tap writes and
-request before the estimator goes idle.
+write, and the next capture begins then. One update takes 5252 clk_s cycles
+(68.4 us) in automatic mode and 5244 in manual mode when no window is
+discarded. The EST registers change lane by lane during UPDATE, so they are
+read while STATE is not 3, or after UPDATES has moved. Clearing CAL_EN
+abandons a capture at the next clk_q edge, while a read or update that is
+running finishes with its tap writes and request before the estimator goes
+idle.
 
 Clocks and modes
 ================
@@ -867,8 +885,7 @@ clk_q reaches, with its setup and hold relation and the worst
 capture-minus-launch clock arrival, and judges every one against 0.6 ns. A
 gate enable is captured at the gate's own clock pin, ahead of the leaf
 segment, and is judged on its full launch-to-capture difference. The gate
-enables miss the limit at ss (886 over, worst 0.901 ns in run r27 after its
-first leaf balance), because the launching control registers sit on
+enables miss the limit at ss, because the launching control registers sit on
 ordinary leaves, so the difference holds the gate and the leaf wire. The
 miss stands open until the tree gives those registers an earlier clock.
 
@@ -1240,8 +1257,8 @@ selected by a ``+test=NAME`` plusarg.
    * - ``test=step_during_update``
      - STEP written during SUM, and raised and lowered between the
        rounding and the shift of a lane's gain or delay, every estimate of
-       the update against the STEP that stood when SUM began, the next
-       update with the last STEP written
+       the update against the STEP that the update uses, the next update
+       with the last STEP written
 
 A separate four-state simulation (Icarus) checks that no control output of the
 top is unknown after reset, and a scan shift simulation flushes all chains.

@@ -29,8 +29,8 @@ over its capacitance limit (31.98 fF against 27.56) and ends SIGNOFF OPEN
 with that pin listed as pending. The record is
 runs/r24-clock-leaf-balance.rst.
 
-The RTL has changed since run r24: an update holds both step shifts as STEP
-stood when SUM began, and any tap count other than three stops elaboration.
+The RTL has changed since run r24: an update takes both step shifts of every
+lane from one STEP value, and any tap count other than three stops elaboration.
 The cross-ratio report now judges clock-gate enables as well, and they miss
 the limit at ss. Run r28 lays out the present RTL through sign-off, which
 fails on setup at ss (-0.367 ns on four endpoints of lane 6's FIR), one

@@ -620,11 +620,14 @@ depends on where they fall.
 
 On this workload, with OFFSET[p] holding the lane offsets of the table, STEP
 at its reset value and the block in automatic mode from reset, the largest
-gain error stays within 1.1% and the largest delay error within 0.022 sample
-from update 6 to update 24. This holds for eight first windows spread over
-the period and four noise draws. The estimates do not settle to constants.
-From update to update they wander by up to about 3 gain units and 13 delay
-units rms. With OFFSET left at 0 the offsets take the gain error to about 3%.
+gain error stays within 1.6% and the largest delay error within 0.028 sample
+from update 6 to update 24, wherever the first window falls in the period
+and whatever the noise draw. Over every first-window position of the period
+and 16 noise draws the largest errors are 1.40% and 0.0265 sample, which
+leaves a margin of two gain units and three delay units. The estimates do
+not settle to constants. From update to update they wander by up to about 3
+gain units and 13 delay units rms. With OFFSET left at 0 the offsets take
+the gain error to about 3%.
 These figures hold for this workload alone, because they depend on the
 tones, harmonics, noise and offsets as well as on the gains and skews.
 

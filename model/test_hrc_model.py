@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import filecmp
+import multiprocessing
 import os
 import shutil
 import sys
 import tempfile
 import unittest
+from concurrent.futures import ProcessPoolExecutor
 
 import numpy as np
 
@@ -156,31 +158,78 @@ def workload_history(estimator, updates):
 BLOCK_WINDOW_SPACING = 5252
 
 
-def block_spacing_errors(offsets, first_update, updates=24):
-    # worst gain error (percent of the expected gain) and delay error (samples) from first_update on, over
-    # eight window starts spread across the 4096-sample period and four noise draws
-    gain_target, delay_target = hrc_signal.expected_estimates(hrc_signal.WORKLOAD_GAINS, hrc_signal.WORKLOAD_SKEWS)
-    gain_error = 0.0
-    delay_error = 0.0
-    gain_wander = 0.0
-    delay_wander = 0.0
-    for seed in (7, 1, 2, 3):
-        adc = hrc_signal.mixer_streams(hrc_signal.PERIOD, hrc_signal.workload_tones(), hrc_signal.WORKLOAD_OFFSETS,
-                                       hrc_signal.WORKLOAD_GAINS, hrc_signal.WORKLOAD_SKEWS,
-                                       hrc_signal.WORKLOAD_NOISE, seed=seed)
-        for start in range(100, hrc_signal.PERIOD, hrc_signal.PERIOD // 8):
-            history = hrc_model.run_calibration(adc, offsets, hrc_model.Estimator(), updates,
-                                                spacing=BLOCK_WINDOW_SPACING, first=start)
-            for gain, delay in history[first_update:]:
-                gain_error = max(gain_error, float(np.max(100 * np.abs(gain - gain_target) / gain_target)))
-                delay_error = max(delay_error, float(np.max(np.abs(delay - delay_target))) / hrc_model.DELAY_UNIT)
+# noise draws of the first-window sweep, and the processes that run it (a fixed count, so runs repeat exactly)
+SWEEP_SEEDS = tuple(range(16))
+SWEEP_WORKERS = 8
 
-            # rms over lanes of each estimate's spread over the updates
-            gains = np.array([gain for gain, _ in history[first_update:]])
-            delays = np.array([delay for _, delay in history[first_update:]])
-            gain_wander = max(gain_wander, float(np.sqrt(np.mean(np.var(gains, axis=0)))))
-            delay_wander = max(delay_wander, float(np.sqrt(np.mean(np.var(delays, axis=0)))))
-    return gain_error, delay_error, gain_wander, delay_wander
+
+def batched_calibration(adc, offsets, firsts, updates, spacing=BLOCK_WINDOW_SPACING):
+    # run_calibration in automatic mode from reset for many first-window positions at once; returns the gains
+    # and delays after each update, shape (updates + 1, positions, LANES)
+    adc = np.asarray(adc, dtype=np.int64)
+    firsts = np.asarray(firsts, dtype=np.int64)
+    offsets = np.asarray(offsets, dtype=np.int64)
+    gain = np.full((firsts.shape[0], hrc_model.LANES), hrc_model.NOMINAL_GAIN, dtype=np.int64)
+    delay = np.full((firsts.shape[0], hrc_model.LANES), hrc_model.NOMINAL_DELAY, dtype=np.int64)
+    taps = hrc_model.taps_from_estimates(gain, delay)[:, None]
+    span = np.arange(-1, hrc_model.WINDOW + 1)
+    gains = [gain]
+    delays = [delay]
+    for update in range(updates):
+        rows = adc[(firsts[:, None] + update * spacing + span) % adc.shape[0]]
+        x = hrc_model.remove_offset(rows, offsets)
+        total = taps[..., 0] * x[:, 2:] + taps[..., 1] * x[:, 1:-1] + taps[..., 2] * x[:, :-2]
+        y = np.swapaxes(hrc_model.requant(total, hrc_model.FIR_DROP, hrc_model.SAMPLE_BITS), 1, 2)
+        neighbours = np.roll(y, 1, axis=1) + np.roll(y, -1, axis=1)
+        error = y - ((neighbours * hrc_model.NEIGHBOUR_WEIGHT) >> hrc_model.NEIGHBOUR_SHIFT)
+        error_operand = error[..., 1:-1] >> hrc_model.OPERAND_SHIFT
+        gain_term = np.sum(error_operand * (y[..., 1:-1] >> hrc_model.OPERAND_SHIFT), axis=2)
+        skew_term = np.sum(error_operand * ((y[..., 2:] - y[..., :-2]) >> hrc_model.OPERAND_SHIFT), axis=2)
+        gain_step = hrc_model._round_shift(gain_term - (np.sum(gain_term, axis=1, keepdims=True) >> 3),
+                                           hrc_model.GAIN_SHIFT_RESET)
+        delay_step = hrc_model._round_shift(skew_term - (np.sum(skew_term, axis=1, keepdims=True) >> 3),
+                                            hrc_model.DELAY_SHIFT_RESET)
+        gain = hrc_model.saturate(gain - gain_step, hrc_model.TAP_BITS)
+        delay = hrc_model.saturate(delay + delay_step, hrc_model.TAP_BITS)
+        taps = hrc_model.taps_from_estimates(gain, delay)[:, None]
+        gains.append(gain)
+        delays.append(delay)
+    return np.array(gains), np.array(delays)
+
+
+def workload_draw(seed):
+    return hrc_signal.mixer_streams(hrc_signal.PERIOD, hrc_signal.workload_tones(), hrc_signal.WORKLOAD_OFFSETS,
+                                    hrc_signal.WORKLOAD_GAINS, hrc_signal.WORKLOAD_SKEWS,
+                                    hrc_signal.WORKLOAD_NOISE, seed=seed)
+
+
+def first_window_errors(job):
+    # worst gain error (percent of the expected gain) and delay error (samples) from first_update on, and the
+    # rms over lanes of each estimate's spread over those updates, for every first-window position of the period
+    seed, offsets, first_update, updates = job
+    adc = workload_draw(seed)
+    gain_target, delay_target = hrc_signal.expected_estimates(hrc_signal.WORKLOAD_GAINS, hrc_signal.WORKLOAD_SKEWS)
+    worst = np.zeros(4)
+    for chunk in range(0, hrc_signal.PERIOD, 128):
+        gains, delays = batched_calibration(adc, offsets, np.arange(chunk, chunk + 128), updates)
+        gains = gains[first_update:]
+        delays = delays[first_update:]
+        worst = np.maximum(worst, [
+            np.max(100 * np.abs(gains - gain_target) / gain_target),
+            np.max(np.abs(delays - delay_target)) / hrc_model.DELAY_UNIT,
+            np.max(np.sqrt(np.mean(np.var(gains, axis=0), axis=1))),
+            np.max(np.sqrt(np.mean(np.var(delays, axis=0), axis=1))),
+        ])
+    return worst
+
+
+def block_spacing_errors(offsets, first_update, seeds=SWEEP_SEEDS, updates=24):
+    # the worst of first_window_errors over the noise draws
+    jobs = [(seed, offsets, first_update, updates) for seed in seeds]
+    with ProcessPoolExecutor(SWEEP_WORKERS, mp_context=multiprocessing.get_context("fork")) as pool:
+        results = list(pool.map(first_window_errors, jobs))
+    gain_error, delay_error, gain_wander, delay_wander = np.max(results, axis=0)
+    return float(gain_error), float(delay_error), float(gain_wander), float(delay_wander)
 
 
 def image_db(gains, skews, taps, bin_index):
@@ -373,20 +422,39 @@ class TapsAndEstimator(unittest.TestCase):
         figure("convergence_delay_error", " ".join("%.1f" % value for value in delay_error))
         self.assertEqual(convergence_failures(history), [])
 
+    def test_batched_calibration_matches(self):
+        adc = workload_draw(7)
+        firsts = [100, 441, 3578, 4095]
+        gains, delays = batched_calibration(adc, hrc_signal.WORKLOAD_OFFSETS, firsts, 24)
+        for index, first in enumerate(firsts):
+            history = hrc_model.run_calibration(adc, hrc_signal.WORKLOAD_OFFSETS, hrc_model.Estimator(), 24,
+                                                spacing=BLOCK_WINDOW_SPACING, first=first)
+            self.assertEqual([(gain.tolist(), delay.tolist()) for gain, delay in history],
+                             [(gains[k, index].tolist(), delays[k, index].tolist()) for k in range(25)])
+
+    def test_batched_calibration_mismatch_is_caught(self):
+        adc = workload_draw(7)
+        gains, _ = batched_calibration(adc, hrc_signal.WORKLOAD_OFFSETS, [441], 24)
+        history = hrc_model.run_calibration(adc, hrc_signal.WORKLOAD_OFFSETS, hrc_model.Estimator(), 24,
+                                            spacing=BLOCK_WINDOW_SPACING + 1, first=441)
+        self.assertNotEqual([gain.tolist() for gain, _ in history], [gain.tolist() for gain in gains[:, 0]])
+
     def test_convergence_at_block_spacing(self):
+        # every first-window position of the period, with the noise draws of SWEEP_SEEDS
         gain_error, delay_error, gain_wander, delay_wander = block_spacing_errors(hrc_signal.WORKLOAD_OFFSETS, 6)
         figure("block_spacing_gain_error_pct", "%.2f" % gain_error)
         figure("block_spacing_delay_error_samples", "%.4f" % delay_error)
         figure("block_spacing_wander_units", "gain %.1f delay %.1f" % (gain_wander, delay_wander))
-        self.assertLessEqual(gain_error, 1.1)
-        self.assertLessEqual(delay_error, 0.022)
-        self.assertLessEqual(gain_wander, 3.0)
-        self.assertLessEqual(delay_wander, 13.0)
+        self.assertLessEqual(gain_error, 1.6)
+        self.assertLessEqual(delay_error, 0.028)
+        # 'about 3 gain units and 13 delay units'
+        self.assertLessEqual(gain_wander, 3.3)
+        self.assertLessEqual(delay_wander, 13.3)
 
     def test_block_spacing_without_offsets_fails(self):
-        gain_error, _, _, _ = block_spacing_errors(np.zeros(hrc_model.LANES, dtype=np.int64), 6)
+        gain_error, _, _, _ = block_spacing_errors(np.zeros(hrc_model.LANES, dtype=np.int64), 6, seeds=(7,))
         figure("block_spacing_no_offset_gain_error_pct", "%.2f" % gain_error)
-        self.assertGreater(gain_error, 1.1)
+        self.assertGreater(gain_error, 1.6)
 
     def test_workload_class(self):
         results = workload_class_results()

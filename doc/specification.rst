@@ -1251,7 +1251,10 @@ selected by a ``+test=NAME`` plusarg.
    * - ``test=dp_reset``
      - Datapath soft reset in mid-traffic, SWAP refused while it is held
    * - ``test=cal_reset``
-     - Calibration soft reset during capture and during read, STEP refused,
+     - STATUS read back to back through the first capture and read:
+       WINDOW_FULL clear as the capture begins, READ at the read after
+       WINDOW_FULL is seen in CAPTURE, and STATE 2 read over the whole read.
+       Calibration soft reset during capture and during read, STEP refused,
        a full update afterwards equal bit for bit to the first update from
        ``rst_n``
    * - ``test=valid_gaps``
@@ -1262,6 +1265,10 @@ selected by a ``+test=NAME`` plusarg.
        rounding and the shift of a lane's gain or delay, every estimate of
        the update against the STEP that the update uses, the next update
        with the last STEP written
+
+In every run, each STATUS word read over AXI is checked against WINDOW_FULL:
+STATE 2 (READ) must read with WINDOW_FULL set and STATE 3 with it clear,
+since a window is held from its last write until its read ends.
 
 A separate four-state simulation (Icarus) checks that no control output of the
 top is unknown after reset, and a scan shift simulation flushes all chains.

@@ -196,6 +196,16 @@ module stendal_hrc_tb;
     end
   end
 
+  // every STATUS word the bench reads: the window is held from its last write until its read ends,
+  // so STATE reads 2 (READ) only with WINDOW_FULL set, and 3 (SUM, UPDATE or REQUEST) only with it
+  // clear (Stendal-HRC interface, STATUS)
+  task automatic check_status_word(input logic [31:0] status);
+    if (status[3:2] == 2'd2 && !status[4])
+      fail($sformatf("STATUS 0x%08h: STATE 2 (READ) with WINDOW_FULL clear", status));
+    if (status[3:2] == 2'd3 && status[4])
+      fail($sformatf("STATUS 0x%08h: STATE 3 (SUM, UPDATE or REQUEST) with WINDOW_FULL set", status));
+  endtask
+
   // output recorder and port monitors
   logic clk_h_edge_passed = 1'b0;
   logic rst_n_sampled = 1'b1;
@@ -203,6 +213,7 @@ module stendal_hrc_tb;
   int write_commit_edge [$];
   logic [1:0] read_response_queue [$];
   logic [31:0] read_data_queue [$];
+  logic [11:0] read_address_queue [$];
   logic previous_bvalid = 1'b0;
   logic previous_bvalid_seen = 1'b0;
   int bvalid_rise_edge = 0;
@@ -264,14 +275,21 @@ module stendal_hrc_tb;
       end
       if (verbose && axi_awvalid && axi_awready)
         $display("note: edge %0d write address 0x%03h data 0x%08h", edge_count + 1, axi_awaddr, axi_wdata);
+      if (axi_arvalid && axi_arready)
+        read_address_queue.push_back(axi_araddr);
       if (axi_rvalid && axi_rready) begin
         read_response_queue.push_back(axi_rresp);
         read_data_queue.push_back(axi_rdata);
+        if (read_address_queue.size() == 0)
+          fail("read response with no read address taken");
+        else if (read_address_queue.pop_front() == ADDR_STATUS && axi_rresp == RESP_OKAY)
+          check_status_word(axi_rdata);
       end
     end
     if (!rst_n) begin
       previous_bvalid = 1'b0;
       previous_rvalid = 1'b0;
+      read_address_queue.delete();
     end
     clk_h_edge_passed = (phase_h === 1'b1);
     rst_n_sampled = rst_n;

@@ -47,6 +47,54 @@
     end
   endtask
 
+  // WINDOW_FULL through one capture and its read, from STATUS read back to back after CAL_EN is set
+  // with the estimator idle. The window is not held while it fills. Once WINDOW_FULL is seen in
+  // CAPTURE, the next read finds READ, which begins at the first clk_q edge after the last write. The
+  // STATE 2 reads must span the whole read, since the port monitor holds every one of them to
+  // WINDOW_FULL set and the first STATE 3 read to WINDOW_FULL clear.
+  task automatic watch_window_full();
+    logic [31:0] status;
+    int limit_edge;
+    int first_read_edge;
+    int last_read_edge;
+    limit_edge = edge_count + 2 * UPDATE_CYCLES;
+    status = '0;
+    while (status[3:2] == 2'd0 && edge_count < limit_edge)
+      read_okay(ADDR_STATUS, status);
+    if (status[3:2] != 2'd1) begin
+      fail($sformatf("STATUS 0x%08h where the estimator should have begun a capture", status));
+      return;
+    end
+    if (status[4])
+      fail($sformatf("STATUS 0x%08h: WINDOW_FULL set as the capture begins", status));
+    while (status[3:2] == 2'd1 && !status[4] && edge_count < limit_edge)
+      read_okay(ADDR_STATUS, status);
+    if (status[3:2] == 2'd1 && status[4]) begin
+      $display("note: WINDOW_FULL seen in CAPTURE at edge %0d", edge_count);
+      read_okay(ADDR_STATUS, status);
+      if (status[3:2] != 2'd2) begin
+        fail($sformatf("STATUS 0x%08h at the read after WINDOW_FULL rose, expected READ", status));
+        return;
+      end
+    end
+    if (status[3:2] != 2'd2) begin
+      fail($sformatf("STATUS 0x%08h where the capture should have ended in READ", status));
+      return;
+    end
+    first_read_edge = edge_count;
+    last_read_edge = edge_count;
+    while (status[3:2] == 2'd2 && edge_count < limit_edge) begin
+      last_read_edge = edge_count;
+      read_okay(ADDR_STATUS, status);
+    end
+    if (status[3:2] != 2'd3)
+      fail($sformatf("STATUS 0x%08h where READ should have given way to SUM", status));
+    $display("note: STATE 2 and WINDOW_FULL read from edge %0d to %0d", first_read_edge, last_read_edge);
+    if (last_read_edge - first_read_edge < READ_CYCLES - 32)
+      fail($sformatf("STATE 2 read over %0d clk_s cycles, READ lasts %0d", last_read_edge - first_read_edge,
+                     READ_CYCLES));
+  endtask
+
   // the estimator stays idle, with no window held and no further update
   task automatic check_idle(input int cycles);
     logic [31:0] status;
@@ -1113,6 +1161,7 @@
     periodic_tone();
     write_expect(ADDR_CTRL, ctrl_value(0, 0, 0, 1), RESP_OKAY);
     enable_edge = last_commit_edge;
+    watch_window_full();
     estimator_update(gains_first, delays_first, update_edge);
     $display("note: first update seen at edge %0d, lane 0 estimates %0d %0d", update_edge, gains_first[0],
              delays_first[0]);
